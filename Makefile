@@ -96,18 +96,30 @@ TILE_VIEW_STAGE ?= 3_place
 .PHONY: tile-abstract tile-views
 tile-abstract:
 	@mkdir -p $(TILE_VIEWS)
+	@rm -f $(TILE_VIEWS)/views.inputs
 	for corner in slow fast typical; do \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/crd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    TILE_VIEW_ODB=$(abspath $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb) TILE_VIEW_CORNER=$$corner TILE_VIEWS=$(abspath $(TILE_VIEWS)) || exit 1; \
 	done
 
-# hand-off views of the routed tile: LEF, Liberty a corner, netlist, SPEF, SDC and GDS
+# hand-off views of the routed tile: LEF, Liberty a corner, netlist, SPEF, SDC and GDS.
+# They are written again only when the final tile or the view script changed:
+# the top's floorplan stage hashes them, and a rewritten Liberty view differs
+# in content even from the same database, which would redo the whole top
+TILE_VIEW_INPUTS = $(addprefix $(TILE_RESULTS)/6_final,.odb .v .spef .sdc .gds) flow/crd_tile/abstract.tcl
 tile-views: tile-final
-	$(MAKE) --no-print-directory tile-abstract TILE_VIEW_STAGE=6_final
-	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/crd_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/crd_tile.spef
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/crd_tile.sdc
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/crd_tile.gds
+	@sum=$$(cat $(TILE_VIEW_INPUTS) | sha256sum | cut -d ' ' -f 1) || exit 1; \
+	if [ -f $(TILE_VIEWS)/views.inputs ] && [ "$$(cat $(TILE_VIEWS)/views.inputs)" = "$$sum" ] && \
+	  ls $(addprefix $(TILE_VIEWS)/crd_tile,.lef .v .spef .sdc .gds _slow.lib _fast.lib _typical.lib) > /dev/null; then \
+	  echo "tile-views: the final tile and the view script are unchanged, so the views stand"; \
+	else \
+	  $(MAKE) --no-print-directory tile-abstract TILE_VIEW_STAGE=6_final && \
+	  cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/crd_tile.v && \
+	  cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/crd_tile.spef && \
+	  cp $(TILE_RESULTS)/6_final.sdc $(TILE_VIEWS)/crd_tile.sdc && \
+	  cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/crd_tile.gds && \
+	  echo "$$sum" > $(TILE_VIEWS)/views.inputs; \
+	fi
 
 # CI
 .PHONY: ci-tile ci-tile-early tile-checks tile-floorplan-check tile-floorplan-check-fails
