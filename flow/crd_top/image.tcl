@@ -1,7 +1,7 @@
 # layout picture of the top: macros and cells with the M8 and M9 grid, with
 # the clock nets on M4 to M7 when IMAGE_VIEW is clock, or with the whole clock
-# wiring, trunk and taps, over tiles and SRAMs when it is floorplan (the spine's
-# signal wiring would hide the trunk); the view is drawn in a GUI session
+# wiring, trunk and taps, over tiles, SRAMs and the spine's cells when it is
+# floorplan (the spine's signal wiring would hide the trunk); the view is drawn in a GUI session
 # started from a plain one, since save_image in a session started with -gui
 # writes nothing here
 if {![gui::enabled]} {
@@ -36,5 +36,8 @@ if {![gui::enabled]} {
   set die [$block getDieArea]
   set side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
   gui::fit
-  save_image -resolution [expr {$side / 1400.0}] $::env(IMAGE_PNG)
+  # the spine's cells are drawn only from about three pixels a cell row up, so
+  # the floorplan view is drawn at 4,000 pixels and scaled down by the make target
+  set pixels [expr {$view eq "floorplan" ? 4000.0 : 1400.0}]
+  save_image -resolution [expr {$side / $pixels}] $::env(IMAGE_PNG)
 }

@@ -79,13 +79,18 @@ top-figures:
 	  END {print "3_3_place_gp  overflow", overflow, " routability_congestion", congestion}' \
 	  $(TOP_LOGS)/3_3_place_gp.log | tee -a $(TOP_DIR)/runs.txt
 
-# layout picture of the top at a stage, with its grid or (TOP_IMAGE_VIEW=clock) its clock nets
+# layout picture of the top at a stage, with its grid, its clock nets (TOP_IMAGE_VIEW=clock)
+# or tiles, SRAMs, spine cells and clock wiring (TOP_IMAGE_VIEW=floorplan, scaled
+# down by ImageMagick)
 TOP_IMAGE_STAGE ?= 3_place
 TOP_IMAGE_VIEW ?= grid
 top-image:
 	IMAGE_ODB=$(TOP_RESULTS)/$(TOP_IMAGE_STAGE).odb IMAGE_PNG=$(TOP_DIR)/top_$(TOP_IMAGE_STAGE)_$(TOP_IMAGE_VIEW).png \
 	  IMAGE_VIEW=$(TOP_IMAGE_VIEW) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/crd_top/image.tcl
+	if [ "$(TOP_IMAGE_VIEW)" = floorplan ]; then \
+	  convert $(TOP_DIR)/top_$(TOP_IMAGE_STAGE)_$(TOP_IMAGE_VIEW).png -filter Box -resize 1500x $(TOP_DIR)/top_$(TOP_IMAGE_STAGE)_$(TOP_IMAGE_VIEW).png; \
+	fi
 
 # the package fixed the map at RTL freeze, so it is made again only when the
 # freeze is reopened on purpose

@@ -1,0 +1,149 @@
+Release builds
+==============
+
+Each release build is one ``make signoff`` (``scripts/signoff.sh``), with 8 threads for each level's flow, 4 for the tile's sign-off run and 10 for the top's. Its last lines give one PASS or FAIL line a step. Times are wall-clock on the 15-core build machine.
+
+Release build 1: commit 887834a
+-------------------------------
+
+A clean checkout with an empty build folder. The tile became tile run 7 and the top top run 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``tile-build`` (tile to GDS, its ECO stage, its views)
+     - 115 min
+     - PASS
+   * - ``top-build`` (top to GDS with its ECO stage), with ``tile-signoff`` beside it
+     - 110 min
+     - PASS, and the tile's sign-off run PASS
+   * - ``top-signoff``
+     - 46 min (``drc`` 2,766 s)
+     - FAIL on ``slack`` alone
+   * - ``flat-timing``
+     - 7 min
+     - FAIL
+   * - ``clock-check``, ``slvt-share``, ``ir-drop``
+     - 17 min
+     - PASS
+
+The build was stopped during ``netlist-sim``; the netlist simulations were run on its netlists afterwards (``make netlist-sim``, 4 of 4 passed). ``four-state``, ``views`` and ``ir-maps`` were not run on this build.
+
+The tile's ECO stage read routed setup +3.4 ps on the flow's constraints (the worst path is ``scan_en`` to an SE pin at 1 GHz, which no sign-off mode times) and hold +10.9 ps, and repaired nothing. Tile sign-off: setup +16.6 ps at SS, hold +11.0 ps at FF, 30,367 placed cells, DRC 0. A second ``signoff run`` on the same database gave the same figures.
+
+The top's ECO stage read routed setup +10.6 ps and hold -1.4 ps, repaired 27 hold endpoints with 7 buffers, removed the wires of 17,319 nets and routed them again from the guides with no violation. It then read setup -0.3 ps and hold +10.9 ps. Sign-off agreed:
+
+.. code-block:: text
+
+    fail setup/func/SS: -0.000225 ns (at least 0), ev_valid to g_station[0].u_station.evb_config[1]
+
+The path starts at an input port with the 400 ps input delay, which is taken from the port registers' mean arrival; the capturing register in station 0 sits 54 ps earlier on the tree than that mean. The path runs through wire buffers, an AND4, a BUFx5 driving 67 loads, a NAND2, a BUFx3 and an OA21. The rerouting from the guides had taken 10.9 ps from it. Flat timing read -6.4 ps on the same path; hold, every bus between the levels and every flag path were positive there.
+
+Fix: ``flow/lib/vt_swap.tcl``, called by ``flow/crd_top/eco.tcl`` after the ECO round, moves every non-sequential cell on a path under 10 ps of setup to its SLVT twin on the routed, extracted database. The masters have the same outline and pins, so no wire changes and the SPEF stays valid; a pass that takes hold below 10 ps (or below its value before) is undone. Tried in a scratch session on this build's routed top, it moved 14 cells and read setup +57.1 ps with hold unchanged (commit d2328b0).
+
+Release build 2: commit b7c687b
+-------------------------------
+
+The same build folder as build 1, with the SLVT swap. The tile's stages were unchanged by content, so the tile stayed as built by build 1 (tile run 7), but ``make tile-views`` wrote its views again. The top's floorplan stage, which hashes those views with its scripts, then found its inputs changed and built the top again from its floorplan (top run 16); synthesis stood. None of that stage's scripts changed between the two commits. A slow Liberty view and the LEF written again afterwards from the same tile database equalled the ones in the folder byte for byte, so which input had changed was not found. Commit cffca0e makes ``make tile-views`` write the views only when the final tile or the view script changed, so that a second ``make signoff`` keeps the top's stages either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``tile-build``
+     - 5 min (views only)
+     - PASS
+   * - ``top-build``, with ``tile-signoff`` beside it
+     - 98 min
+     - PASS, and the tile's sign-off run PASS with build 1's figures
+   * - ``top-signoff``
+     - 35 min
+     - PASS, 29 checks
+   * - ``flat-timing``, ``clock-check``, ``slvt-share``, ``ir-drop``
+     - 14 min
+     - PASS
+   * - ``netlist-sim``, ``four-state``
+     - 7 min
+     - PASS
+   * - ``views``, ``ir-maps``
+     - 3 min
+     - PASS
+   * - all 12 steps
+     - 9,712 s
+     - ``make signoff: 12 steps, 0 failed``
+
+The top's ECO stage repeated build 1 to the picosecond (routed setup +10.6 ps, hold -1.4 ps, 7 hold buffers, 17,319 nets routed again, then setup -0.3 ps and hold +10.9 ps), and the swap then read:
+
+.. code-block:: text
+
+    eco: pass 1 moved 19 cells to SLVT, setup 53.2 ps hold 10.9 ps
+    eco: after SLVT swaps setup 53.2 ps hold 10.9 ps
+
+Sign-off figures (``runs/signoff.csv`` holds this build's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``crd_tile`` (tile run 7)
+     - ``crd_top`` (top run 16)
+   * - Verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+   * - Setup, SS
+     - +16.6 ps
+     - +53.3 ps
+   * - Hold, FF
+     - +11.0 ps
+     - +10.9 ps
+   * - Clock latency, skew, slew
+     - 268.1 ps, 35.6 ps, 41.5 ps
+     - 459.2 ps, 79.3 ps, 31.0 ps
+   * - Port skew
+     - 13.9 ps
+     - 39.9 ps
+   * - Static drop at the workload, of 0.7 V
+     - 0.229%
+     - 1.329%
+   * - Power at the workload, TT
+     - 2.80 mW
+     - 67.5 mW, of which 61.0 mW in the tiles and SRAMs
+   * - Placed cells, utilization
+     - 30,367, 69.9%
+     - 15,982, 66.6%
+   * - Die
+     - 6,648.8 um2
+     - 93,344.6 um2
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - Mutants caught
+     - 93.3%
+     - 86.7% (control 95.0%)
+   * - Lines, branches
+     - 100%, 100%
+     - 99.7%, 97.4%
+
+Own checks on this build, each on sign-off's parasitics:
+
+.. code-block:: text
+
+    PASS flat-timing: setup 38.0 ps (limit 0.0), hold 10.9 ps (limit 0.0), over slow func, slow shift, fast func, fast shift
+    PASS clock-check: insertion 526.5 ps (limit 595.0), skew 83.1 ps (limit 100.0), clk at SS in func
+    PASS slvt-share: tile 0.25% (75 of 30367), top 0.82% (131 of 15982) (limit 25.0%)
+    PASS ir-drop: VDD tile 0.324% (limit 0.5%), VDD top 1.698% (limit 2.5%), VDD both 2.022% (limit 3.0%),
+         VSS tile 0.315% (limit 0.5%), VSS top 1.738% (limit 2.5%), VSS both 2.053% (limit 3.0%)
+    PASS tap: idcode 1c7d0001, capture-IR 0001, bypass one flop
+    PASS bist: fail bits 00000000 (expected 00000000), done after 5 polls, ev_ready low 2569 cycles
+    PASS bist_fault: fail bits 00100000 (expected 00100000), done after 5 polls, ev_ready low 2569 cycles
+    PASS scan: 34 chains, longest 1398 flops, 1654 shifts at 10.0 ns, none without SCAN_MODE
+    PASS four-state: 80 signals known after reset in 3 reset orders
+
+The flag paths between tiles read at least +399.6 ps of setup and +110.0 ps of hold in flat timing, and the buses between the levels at least +233.4 ps and +17.2 ps. The netlist simulations are zero-delay. The drop maps of this build are ``runs/ir_*.png``.
+
+Build 2 is not a build from an empty folder: its tile is build 1's, made from the same tile sources and scripts, whose sign-off figures it repeated exactly.

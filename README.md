@@ -2,36 +2,42 @@
 
 Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front-end die. It watches a 48 by 32 detector lattice, one round every 49 cycles on a 32-bit stream from the readout link PHY, finds bursts by a sliding eight-round window of 3x3 event counts and a region-growing array, and sends every round on to the die-to-die PHY on a 64-bit stream with the burst's detectors erased and flagged. It is built in ASAP7 at 1.0 GHz as eight hardened tiles (`crd_tile`) under a top level (`crd_top`) that holds the spine logic, eight history SRAMs, the TAP and memory BIST.
 
-![top level as built: tiles, SRAMs and the clock trunk and taps](runs/crd_top_floorplan.png)
+![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 16)](runs/crd_top_floorplan.png)
 
-The RTL and the bump map are frozen. The design is not signed off. One `make signoff` from a clean checkout (release build 1, commit 887834a) gave SIGNOFF PASS for the tile (setup +16.6 ps, hold +11.0 ps) and SIGNOFF FAIL for the top on one check: setup -0.2 ps at one input path (`ev_valid` to `g_station[0]` `evb_config[1]`), with hold +10.9 ps and every other check passing, DRC and LVS included. Flat timing misses by -6.4 ps on the same path; clock insertion (526.5 ps), skew (83.1 ps), SLVT share and IR drop (top 1.74%, both levels 2.05% of 0.63 V at 1.25x) pass, as do the netlist simulations of the TAP, memory BIST and scan shift. The ECO stage now moves such paths to SLVT cells on the routed database (+57.1 ps on that path, hold unchanged), but the build that includes it has not yet been through sign-off. The open items are in `signoff/pending`, and the targets table below still gives the earlier runs' figures.
+The RTL and the bump map are frozen. Release build 2 (`make signoff` at commit b7c687b, `runs/release-01.rst`) ended `make signoff: 12 steps, 0 failed`: SIGNOFF PASS at `crd_tile` (tile run 7) and at `crd_top` (top run 16), every own check passing, and `signoff/pending` empty. Its tile was the one release build 1 had built from the same tile sources, so a `make signoff` from an empty build folder at commit cffca0e (release build 3) is the release run; release 1.0 is stated here once it has repeated these figures.
 
 ## Targets
 
-Figures name the run that made them (`runs/runs.rst`) or the check. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics.
+Figures are from release build 2 (commit b7c687b; the tile's stages from release build 1, commit 887834a, with the same tile sources) unless a row says otherwise. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Tile size | 25,000 instances | 27,293 synthesized, 29,648 placed with 2,574 hold buffers, at COLS = 12 | tile run 6 | nearest that COLS 12 to 20 allows |
-| Top size | 14,000 instances | 11,708 synthesized, 14,388 placed | top run 12 | met |
-| Throughput, cycles per word | at most 1.0 | 49 / 49 = 1.0 | bench workload | met on RTL and netlist |
-| Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | bench workload | met |
-| Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths +413 ps setup, +104.9 ps hold, flat | bench workload, `make flat-timing` | met |
-| Tile timing, func and shift, SS and FF | all slack met | setup +12.8 ps, hold +7.5 ps | tile sign-off, run 6 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +2.9 ps, hold -2.0 ps at one endpoint | top sign-off, run 12 | open |
-| Flat timing across both levels | all slack met | setup +6.9 ps, hold -2.0 ps (the same endpoint), every bus between levels positive | `make flat-timing`, run 12 | open |
-| Clock insertion, pin to any flop, flat | at most 595 ps | 558.3 ps | `make clock-check`, run 12 | met |
-| Die-wide skew, flat | at most 100 ps | 85.4 ps | `make clock-check`, run 12 | met |
-| Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.34/0.35%, top 2.57/2.57%, both 2.91/2.92% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.22%, top 1.76% of 0.7 V | `make ir-drop`; sign-off `ir` | total met, top share open |
-| SLVT share | at most 25% of cells a level | tile 0.28%, top 0.42% | `make slvt-share` | met |
+| Tile size | 25,000 instances | 27,293 synthesized; 30,367 placed, 3,370 of them hold buffers, at COLS = 12 | tile run 7 | nearest that COLS 12 to 20 allows |
+| Top size | 14,000 instances | 11,708 synthesized; 15,982 placed, 2,737 of them hold buffers | top run 16 | synthesized size met; hold buffers take the placed count over |
+| Throughput, cycles per word | at most 1.0 | 49 / 49 = 1.0 | sign-off `bench`, both levels | met on RTL and netlist |
+| Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
+| Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +399.6 ps setup and +110.0 ps hold, flat | bench workload, `make flat-timing` | met |
+| Tile timing, func and shift, SS and FF | all slack met | setup +16.6 ps, hold +11.0 ps | tile sign-off, run 7 | met |
+| Top timing, func and shift, SS and FF | all slack met | setup +53.3 ps, hold +10.9 ps | top sign-off, run 16 | met |
+| Flat timing across both levels | all slack met | setup +38.0 ps, hold +10.9 ps; every bus between the levels at least +233.4 ps setup and +17.2 ps hold | `make flat-timing` | met |
+| Clock insertion, pin to any flop, flat | at most 595 ps | 526.5 ps | `make clock-check` | met |
+| Die-wide skew, flat | at most 100 ps | 83.1 ps | `make clock-check` | met |
+| Port registers' clock spread | at most 50 ps | top 39.9 ps, tile 13.9 ps | sign-off `port_skew_ns` | met |
+| Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.324/0.315%, top 1.698/1.738%, both 2.022/2.053% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.229%, top 1.329% of 0.7 V | `make ir-drop`, drop maps `runs/ir_*.png`; sign-off `ir` | met |
+| SLVT share | at most 25% of cells a level | tile 0.25% (75 cells), top 0.82% (131 cells) | `make slvt-share` | met |
+| Die size | tile at most 6,648.8 um2, top at most 93,344.7 um2 | 6,648.8 and 93,344.6 um2 | sign-off `goals` | met |
+| DRC and LVS | clean | 0 violations, LVS pass at both levels | sign-off `drc`, `lvs` | met |
 | Scan chain length | at most 2,000 flops | tile chains 1,247 or 1,246, top 1,398 and 1,397; all 34 shift on the netlist | `make netlist-sim` | met |
-| Memory BIST through the TAP | passing on the final netlist | passes, and flags an injected SRAM fault | `make netlist-sim` | met |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off `coverage` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | passing at both levels | sign-off `mutants` | met |
+| Memory BIST through the TAP | passing on the final netlist | passes in 5 polls, and flags an injected SRAM fault | `make netlist-sim` | met |
+| Power at the workload | none set | 67.5 mW at TT (tiles and SRAMs 61.0 mW; the SRAMs' share is an estimate) | top sign-off `power` | recorded |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 97.4% | sign-off `coverage` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | tile 93.3%, top 86.7% (control 95.0%) | sign-off `mutants` | met |
+
+The mutants that survive are argued equivalent in the specification (Test, Mutant survivors). The netlist simulations are zero-delay.
 
 ## Build and test
 
-The project needs the `signoff` command installed on the machine, which is the project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys (with its built-in `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3.
+The project needs the `signoff` command installed on the machine, which is the project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenROAD, Yosys (with its built-in `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3; `make top-image` also needs ImageMagick.
 
 The test command is:
 
