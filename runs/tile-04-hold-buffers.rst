@@ -42,3 +42,15 @@ Input ports
 The spine inputs, ``scan_in`` and ``rst`` have a minimum input delay of 0 ps against the register nearest the mean clock arrival, while their capture flops see the clock 16 to 27 ps later at FF. Each such port takes three or four buffers. The flags' -50 ps allows for a neighbouring tile's clock 70 ps early and costs up to six buffers a port. Estimates on the routed parasitics: a +20 ps minimum input delay on the spine inputs (every one is launched by a flop of the top, 29 ps or more of clock-to-output) would leave 123 buffers of 442, and balancing the tile clock pins 20 ps more closely would save about 70 flag buffers a tile. Neither was made: the first needs a matching minimum output delay held at the top, and the second a tighter top tree. They stand as the next steps.
 
 Not done: the estimates for input delays and a common clock feed were not run through the flow, and the slow corner was not examined.
+
+Tile run 7
+----------
+
+Tile run 7 (release build 1) was stitched branch by branch and repaired hold to 20 ps on estimates, up from 10 ps, so that detailed routing and flat timing keep a margin. It took 3,368 hold buffers after the tree and 2 after global routing, 11.1% of its 30,367 cells:
+
+.. code-block:: text
+
+    [INFO RSZ-0032] Inserted 3368 hold buffers.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+
+Against the 749 of the scratch run at 10 ps, the extra 10 ps of margin costs about 2,600 buffers, because most scan links between branches sit just above the old margin. It bought +11.0 ps of hold at sign-off and +10.9 ps in flat timing. The classes of these buffers were not counted again on run 7.
