@@ -53,4 +53,4 @@ Tile run 7 (release build 1) was stitched branch by branch and repaired hold to 
     [INFO RSZ-0032] Inserted 3368 hold buffers.
     [INFO RSZ-0032] Inserted 2 hold buffers.
 
-Against the 749 of the scratch run at 10 ps, the extra 10 ps of margin costs about 2,600 buffers, because most scan links between branches sit just above the old margin. It bought +11.0 ps of hold at sign-off and +10.9 ps in flat timing. The classes of these buffers were not counted again on run 7.
+Against the 749 of the scratch run at 10 ps, the extra 10 ps of margin accounts for about 2,600 buffers. It gave +11.0 ps of hold at sign-off and +10.9 ps in flat timing. Which endpoints these buffers serve was not counted again on run 7.
