@@ -453,6 +453,8 @@ Sign-off's mutant check leaves mutants that no input of the chip can reach. Each
      - It changes ``compare_sum`` only in subtraction cycles, where ``count_select`` is 0, and ``compare_sum`` is loaded again before any bank write.
    * - ``crd_tile_growth``: reset value of the growth start flop
      - The tile then runs one growth of at most 17 cycles right after its reset. Its flags, remaining count and stop are loaded again at the next real ``grow_start``, at least a round later, and the round control ignores ``grow_changed`` and ``grow_stop`` outside growth.
+   * - ``crd_tile_window``: bit 87 (row 12, sum bit 3) of the subtraction read's running value stuck at 0 where column 10 is ORed in
+     - The read ORs the window sums of the columns whose ``subtract_select`` bit is set. That select is ``old_column`` or its rotation, and ``old_column`` is a ring that holds a single 1 from reset on, so at most one column is selected. While column 10 is selected, the running value from columns 0 to 9 is 0 in every bit, and when it is not, that stage's result is not used. The read, the window sums and the banks are the same for every input, and the same holds for any bit and any column.
 
 The bench checks that every round leaves exactly ``4*COLS + 31`` cycles after its last word while ``out_ready`` is held high (79 at ``COLS`` = 12), which catches ``grow_done`` raised outside growth.
 
