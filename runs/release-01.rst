@@ -146,4 +146,13 @@ Own checks on this build, each on sign-off's parasitics:
 
 The flag paths between tiles read at least +399.6 ps of setup and +110.0 ps of hold in flat timing, and the buses between the levels at least +233.4 ps and +17.2 ps. The netlist simulations are zero-delay. The drop maps of this build are ``runs/ir_*.png``.
 
+With ``signoff/pending`` empty, ``signoff run --release`` was run on build 2's databases with each level's own ``--out`` (4 threads for the tile, 3 for the top, beside release build 3). Both passed, and each level's ``record`` check found the main figures within its bounds of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run took 137 minutes at 3 threads, its ``drc`` check 3,997 s of it.
+
 Build 2 is not a build from an empty folder: its tile is build 1's, made from the same tile sources and scripts, whose sign-off figures it repeated exactly.
