@@ -153,6 +153,6 @@ With ``signoff/pending`` empty, ``signoff run --release`` was run on build 2's d
     SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's release run took 137 minutes at 3 threads, its ``drc`` check 3,997 s of it.
+The top's release run took 137 minutes at 3 threads, the tile's 44 minutes at 4.
 
 Build 2 is not a build from an empty folder: its tile is build 1's, made from the same tile sources and scripts, whose sign-off figures it repeated exactly.
