@@ -167,4 +167,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release build 2 passed sign-off at both levels and every own check. Its tile was built by release build 1 from the same tile sources; release build 3, a ``make signoff`` from an empty build folder at commit cffca0e, is the release run. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release build 2 passed sign-off at both levels and every own check. Release build 3, a ``make signoff`` from an empty build folder at commit cffca0e, repeated every figure, and its top passed sign-off's release run once the stale pending row of that commit was removed (``runs/release-01.rst``). Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.

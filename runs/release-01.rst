@@ -156,3 +156,46 @@ With ``signoff/pending`` empty, ``signoff run --release`` was run on build 2's d
 The top's release run took 137 minutes at 3 threads, the tile's 44 minutes at 4.
 
 Build 2 is not a build from an empty folder: its tile is build 1's, made from the same tile sources and scripts, whose sign-off figures it repeated exactly.
+
+Release build 3: commit cffca0e
+-------------------------------
+
+A clean checkout with an empty build folder, the release run. The tile became tile run 8 and the top top run 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``tile-build``
+     - 135 min
+     - PASS
+   * - ``top-build``, with ``tile-signoff`` beside it
+     - 120 min
+     - PASS, and the tile's sign-off run PASS
+   * - ``top-signoff``
+     - 44 min
+     - FAIL, on the pending row alone
+   * - own checks, simulations, views and drop maps (flat-timing, clock-check, slvt-share, ir-drop, netlist-sim, four-state, views, ir-maps)
+     - 43 min
+     - PASS, each with the same figures as build 2
+   * - all 12 steps
+     - 20,482 s
+     - ``make signoff: 12 steps, 1 failed``
+
+Every flow stage repeated builds 1 and 2: the tile's ECO stage read +3.4 ps and +10.9 ps and repaired nothing, and the top's read +10.6 ps and -1.4 ps, inserted 7 hold buffers, read -0.3 ps and +10.9 ps after routing again, and moved 19 cells to SLVT for +53.2 ps. Both sign-off runs wrote the same figures as build 2 to the last digit (``runs/signoff.csv`` did not change). The top's run failed one item, because commit cffca0e still listed the top's slack miss of build 1 in ``signoff/pending``, which commit 0645ea2 removed:
+
+.. code-block:: text
+
+    FAIL  slack        42 of 43 items passed, 72 s
+            fail pending/*: nothing fails under the pending row crd_top:slack: remove the row
+    SIGNOFF FAIL crd_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The checkout was then brought to commit 8b7f239, whose flow, scripts and sign-off configuration equal cffca0e's but for the empty ``signoff/pending``, and ``signoff run signoff/crd_top.toml --release`` ran on build 3's databases (10 threads, its own ``--out``, 44 minutes), and its ``record`` check found the figures within bounds of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The ``lock`` check does not apply in a checkout without the locked limits beside it, so it was not compared in build 3; build 2's runs compared it and passed. The tile's release run was not repeated on build 3, whose tile equals build 2's in every sign-off figure. A ``make signoff`` from an empty build folder at a commit with an empty ``signoff/pending`` has not been run.

@@ -4,21 +4,21 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 ![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 16)](runs/crd_top_floorplan.png)
 
-The RTL and the bump map are frozen. Release build 2 (`make signoff` at commit b7c687b, `runs/release-01.rst`) ended `make signoff: 12 steps, 0 failed`: SIGNOFF PASS at `crd_tile` (tile run 7) and at `crd_top` (top run 16), every own check passing, and `signoff/pending` empty. Its tile was the one release build 1 had built from the same tile sources, so a `make signoff` from an empty build folder at commit cffca0e (release build 3) is the release run; release 1.0 is stated here once it has repeated these figures.
+This is release 1.0, at commit 8b7f239 and later commits that change only documents. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit cffca0e (release build 3, `runs/release-01.rst`) built both levels and passed every own check, the tile's sign-off run and every check of the top's but one item: that commit still listed the top's earlier slack miss in `signoff/pending`, which commit 0645ea2 removed. On build 3's databases, `signoff run --release` then gave SIGNOFF PASS at the top, and release build 2 (commit b7c687b, whose figures build 3 repeated to the last digit) passed `signoff run --release` at both levels. A `make signoff` from an empty build folder at a commit with an empty `signoff/pending` has not been run yet.
 
 ## Targets
 
-Figures are from release build 2 (commit b7c687b; the tile's stages from release build 1, commit 887834a, with the same tile sources) unless a row says otherwise. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
+Figures are from release build 3 (commit cffca0e, tile run 8 and top run 17), which repeated release build 2's exactly. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Tile size | 25,000 instances | 27,293 synthesized; 30,367 placed, 3,370 of them hold buffers, at COLS = 12 | tile run 7 | nearest that COLS 12 to 20 allows |
-| Top size | 14,000 instances | 11,708 synthesized; 15,982 placed, 2,737 of them hold buffers | top run 16 | synthesized size met; hold buffers take the placed count over |
+| Tile size | 25,000 instances | 27,293 synthesized; 30,367 placed, 3,370 of them hold buffers, at COLS = 12 | tile run 8 | nearest that COLS 12 to 20 allows |
+| Top size | 14,000 instances | 11,708 synthesized; 15,982 placed, 2,737 of them hold buffers | top run 17 | synthesized size met; hold buffers take the placed count over |
 | Throughput, cycles per word | at most 1.0 | 49 / 49 = 1.0 | sign-off `bench`, both levels | met on RTL and netlist |
 | Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
 | Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +399.6 ps setup and +110.0 ps hold, flat | bench workload, `make flat-timing` | met |
-| Tile timing, func and shift, SS and FF | all slack met | setup +16.6 ps, hold +11.0 ps | tile sign-off, run 7 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +53.3 ps, hold +10.9 ps | top sign-off, run 16 | met |
+| Tile timing, func and shift, SS and FF | all slack met | setup +16.6 ps, hold +11.0 ps | tile sign-off, run 8 | met |
+| Top timing, func and shift, SS and FF | all slack met | setup +53.3 ps, hold +10.9 ps | top sign-off, run 17 | met |
 | Flat timing across both levels | all slack met | setup +38.0 ps, hold +10.9 ps; every bus between the levels at least +233.4 ps setup and +17.2 ps hold | `make flat-timing` | met |
 | Clock insertion, pin to any flop, flat | at most 595 ps | 526.5 ps | `make clock-check` | met |
 | Die-wide skew, flat | at most 100 ps | 83.1 ps | `make clock-check` | met |
