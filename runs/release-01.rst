@@ -192,7 +192,7 @@ Every flow stage repeated builds 1 and 2: the tile's ECO stage read +3.4 ps and 
             fail pending/*: nothing fails under the pending row crd_top:slack: remove the row
     SIGNOFF FAIL crd_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The checkout was then brought to commit 8b7f239, whose flow, scripts and sign-off configuration equal cffca0e's but for the empty ``signoff/pending``, and ``signoff run signoff/crd_top.toml --release`` ran on build 3's databases (10 threads, its own ``--out``, 44 minutes), and its ``record`` check found the figures within bounds of ``runs/signoff.csv``:
+The checkout was then brought to commit 8b7f239, whose flow, scripts and sign-off configuration equal cffca0e's but for the empty ``signoff/pending``, and ``signoff run signoff/crd_top.toml --release`` ran on build 3's databases (10 threads, its own ``--out``, 43 minutes), and its ``record`` check found the figures within bounds of ``runs/signoff.csv``:
 
 .. code-block:: text
 
