@@ -103,12 +103,13 @@ tile-abstract:
 	done
 
 # hand-off views of the routed tile: LEF, Liberty a corner, netlist, SPEF, SDC and GDS.
-# They are written again only when the final tile or the view script changed:
-# the top's floorplan stage hashes them, and a rewritten Liberty view differs
-# in content even from the same database, which would redo the whole top
+# They are written again only when the final tile or the view script changed;
+# the top's floorplan stage hashes them, so the dates that a rewritten SPEF and
+# GDS carry are left out of both hashes (flow/lib/fingerprint.py), or a final
+# report redone on an unchanged tile would redo the whole top
 TILE_VIEW_INPUTS = $(addprefix $(TILE_RESULTS)/6_final,.odb .v .spef .sdc .gds) flow/crd_tile/abstract.tcl
 tile-views: tile-final
-	@sum=$$(cat $(TILE_VIEW_INPUTS) | sha256sum | cut -d ' ' -f 1) || exit 1; \
+	@sum=$$(python3 flow/lib/fingerprint.py $(TILE_VIEW_INPUTS)) || exit 1; \
 	if [ -f $(TILE_VIEWS)/views.inputs ] && [ "$$(cat $(TILE_VIEWS)/views.inputs)" = "$$sum" ] && \
 	  ls $(addprefix $(TILE_VIEWS)/crd_tile,.lef .v .spef .sdc .gds _slow.lib _fast.lib _typical.lib) > /dev/null; then \
 	  echo "tile-views: the final tile and the view script are unchanged, so the views stand"; \

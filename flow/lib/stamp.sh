@@ -1,12 +1,13 @@
 #!/bin/sh
 # usage: stamp.sh RESULTS STAGE FILE...
-# A stage is redone when the content of its inputs changes. When the content is the
-# same, every result is touched again in its old order, so that newer dates alone
-# make the flow redo nothing.
+# A stage is redone when the content of its inputs changes, dates written into a
+# SPEF or GDS left out (fingerprint.py). When the content is the same, every
+# result is touched again in its old order, so that newer dates alone make the
+# flow redo nothing.
 results=$1
 stage=$2
 shift 2
-sum=$(cat "$@" | sha256sum | cut -d ' ' -f 1) || exit 1
+sum=$(python3 "$(dirname "$0")/fingerprint.py" "$@") || exit 1
 stamp="$results/$stage.inputs"
 mkdir -p "$results"
 
