@@ -47,7 +47,7 @@ Fix: ``flow/lib/vt_swap.tcl``, called by ``flow/crd_top/eco.tcl`` after the ECO 
 Release build 2: commit b7c687b
 -------------------------------
 
-The same build folder as build 1, with the SLVT swap. The tile's stages were unchanged by content, so the tile stayed as built by build 1 (tile run 7), but ``make tile-views`` wrote its views again. The top's floorplan stage, which hashes those views with its scripts, then found its inputs changed and built the top again from its floorplan (top run 16); synthesis stood. None of that stage's scripts changed between the two commits. A slow Liberty view and the LEF written again afterwards from the same tile database equalled the ones in the folder byte for byte, so which input had changed was not found. Commit cffca0e makes ``make tile-views`` write the views only when the final tile or the view script changed, so that a second ``make signoff`` keeps the top's stages either way.
+The same build folder as build 1, with the SLVT swap. The tile's stages were unchanged by content, so the tile stayed as built by build 1 (tile run 7), but ``make tile-views`` wrote its views again. The top's floorplan stage, which hashes those views with its scripts, then found its inputs changed and built the top again from its floorplan (top run 16); synthesis stood. None of that stage's scripts changed between the two commits. A slow Liberty view and the LEF written again afterwards from the same tile database equalled the ones in the folder byte for byte, so which input had changed was not found. Commit cffca0e makes ``make tile-views`` write the views only when the final tile or the view script changed, so that a second ``make signoff`` keeps the top's stages either way. The input was found on build 3's folder: ORFS had redone the tile's final report stage on the unchanged tile database (the stage stamps had left its inputs newer than its outputs), which writes ``6_final.spef`` with a new ``*DATE`` line and ``6_final.gds`` with new library and structure dates; the views copy both, and the top's floorplan stage hashed them. Since commit b2be94c the stage hashes (``flow/lib/fingerprint.py``) leave those dates out, and build 3's and build 2's views give equal hashes.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,26 @@ The checkout was then brought to commit 8b7f239, whose flow, scripts and sign-of
     SIGNOFF PASS crd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The ``lock`` check does not apply in a checkout without the locked limits beside it, so it was not compared in build 3; build 2's runs compared it and passed. The tile's release run was not repeated on build 3, whose tile equals build 2's in every sign-off figure. A ``make signoff`` from an empty build folder at a commit with an empty ``signoff/pending`` has not been run.
+
+Release build 4: commit 18f88be
+-------------------------------
+
+A clean checkout with an empty build folder, at a commit with an empty ``signoff/pending``. Its runs are not numbered, since their records were lost (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``tile-build``
+     - 130 min (7,815 s)
+     - PASS
+   * - ``top-build``, with ``tile-signoff`` beside it
+     - 39 min (ended at 10,159 s)
+     - PASS, and the tile's sign-off run PASS
+   * - ``top-signoff``
+     - not finished
+     - none
+
+The build machine was shut down during ``top-signoff``, which ended the build; the own checks did not run, and the build folder was lost with the machine, so no figure of this build beyond the step lines above, read from its log while it ran, was kept. A second ``make signoff`` at the same commit on build 3's folder, run beside it at the lowest priority, had redone its tile's final report stage, written the views again and rebuilt the top from its floorplan (the date fault that commit b2be94c fixed); its tile sign-off run gave ``SIGNOFF PASS crd_tile: 26 passed`` with setup +16.6 ps and hold +11.0 ps, and it was ended by the same shutdown during the top's sign-off run.
