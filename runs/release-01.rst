@@ -222,3 +222,108 @@ A clean checkout with an empty build folder, at a commit with an empty ``signoff
      - none
 
 The build machine was shut down during ``top-signoff``, which ended the build; the own checks did not run, and the build folder was lost with the machine, so no figure of this build beyond the step lines above, read from its log while it ran, was kept. A second ``make signoff`` at the same commit on build 3's folder, run beside it at the lowest priority, had redone its tile's final report stage, written the views again and rebuilt the top from its floorplan (the date fault that commit b2be94c fixed); its tile sign-off run gave ``SIGNOFF PASS crd_tile: 26 passed`` with setup +16.6 ps and hold +11.0 ps, and it was ended by the same shutdown during the top's sign-off run.
+
+Release build 5: commit b2be94c
+-------------------------------
+
+A clean checkout with an empty build folder, at a commit with an empty ``signoff/pending``, on a replaced build machine (Debian 13.6, OpenROAD 26Q2, Yosys 0.69, Verilator 5.046, Icarus Verilog 13.0, KLayout 0.30.8, ``signoff`` 1.6d). The tile became tile run 9 and the top top run 18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - ``tile-build``
+     - 62 min (3,692 s)
+     - PASS
+   * - ``top-build``, with ``tile-signoff`` beside it
+     - 40 min (2,383 s)
+     - PASS, and the tile's sign-off run PASS
+   * - ``top-signoff``
+     - 24 min (1,427 s)
+     - PASS
+   * - ``flat-timing``, ``clock-check``, ``slvt-share``, ``ir-drop``
+     - 13 min
+     - PASS
+   * - ``netlist-sim``, ``four-state``
+     - 6 min
+     - PASS
+   * - ``views``, ``ir-maps``
+     - 2 min
+     - PASS
+   * - all 12 steps
+     - 8,762 s
+     - ``make signoff: 12 steps, 0 failed``
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS crd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``record`` does not apply in ``make signoff``, which writes the figures to ``runs/signoff.csv`` (``--record``) rather than comparing them; the file now holds this build's. ``lock`` does not apply in a checkout without the locked limits beside it; the committed limits in ``signoff/`` are the locked ones as copied, and build 2's runs compared them and passed.
+
+The machine's tools differ from those of builds 1 to 4, whose versions were not recorded. Synthesis gave the same cell counts (27,293 and 11,708) and the tile the same 30,367 placed cells with 3,370 hold buffers, but the routed figures moved: the tile's ECO stage read routed setup +15.1 ps on the flow's constraints (builds 1 to 3: +3.4 ps) and hold +10.9 ps, and repaired nothing; the top's read routed setup +25.2 ps and hold +11.1 ps (builds 1 to 3: +10.6 ps and -1.4 ps), so it inserted no hold buffer, routed nothing again and found no path under 10 ps for the SLVT swap. Why the tools' results moved was not looked into.
+
+Sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``crd_tile`` (tile run 9)
+     - ``crd_top`` (top run 18)
+   * - Setup, SS
+     - +16.7 ps
+     - +25.2 ps
+   * - Hold, FF
+     - +10.8 ps
+     - +11.1 ps
+   * - Clock latency, skew, slew
+     - 267.5 ps, 36.1 ps, 41.4 ps
+     - 459.3 ps, 76.2 ps, 33.1 ps
+   * - Port skew
+     - 14.1 ps
+     - 36.3 ps
+   * - Static drop at the workload, of 0.7 V
+     - 0.229%
+     - 1.329%
+   * - Power at the workload, TT
+     - 2.80 mW
+     - 67.5 mW, of which 61.0 mW in the tiles and SRAMs
+   * - Placed cells, hold buffers, utilization
+     - 30,367, 3,370, 69.9%
+     - 16,246, 3,138, 66.7%
+   * - Die
+     - 6,648.8 um2
+     - 93,344.6 um2
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - Mutants caught
+     - 93.3%
+     - 90.0% (control 95.0%)
+   * - Lines, branches
+     - 100%, 100%
+     - 99.7%, 97.4%
+
+The hold buffer counts are the flow's ``RSZ-0032`` lines: the tile 3,368 at clock tree synthesis and 2 at global route, the top 2,627 and 511. The surviving mutants are those argued equivalent in the specification (Test, Mutant survivors): at the tile the add-read bit and the ``take_both`` term of ``crd_tile_window``, at the top the ``reads_left`` decrement bit, ``compare_valid`` stuck at 1, ``count_select`` bit 8 and, among the controls, the growth start flop's reset value.
+
+Own checks on this build, each on sign-off's parasitics:
+
+.. code-block:: text
+
+    PASS flat-timing: setup 17.4 ps (limit 0.0), hold 11.1 ps (limit 0.0), over slow func, slow shift, fast func, fast shift
+    PASS clock-check: insertion 527.6 ps (limit 595.0), skew 80.3 ps (limit 100.0), clk at SS in func
+    PASS slvt-share: tile 0.25% (75 of 30367), top 0.42% (68 of 16246) (limit 25.0%)
+    PASS ir-drop: VDD tile 0.324% (limit 0.5%), VDD top 1.695% (limit 2.5%), VDD both 2.019% (limit 3.0%),
+         VSS tile 0.315% (limit 0.5%), VSS top 1.738% (limit 2.5%), VSS both 2.053% (limit 3.0%)
+    PASS tap: idcode 1c7d0001, capture-IR 0001, bypass one flop
+    PASS bist: fail bits 00000000 (expected 00000000), done after 5 polls, ev_ready low 2569 cycles
+    PASS bist_fault: fail bits 00100000 (expected 00100000), done after 5 polls, ev_ready low 2569 cycles
+    PASS scan: 34 chains, longest 1398 flops, 1654 shifts at 10.0 ns, none without SCAN_MODE
+    PASS four-state: 80 signals known after reset in 3 reset orders
+
+In flat timing the flag paths between tiles read at least +402.5 ps of setup and +107.8 ps of hold, and the buses between the levels at least +192.3 ps (``disp_valid``, tile to top) and +25.6 ps (``hist_new_data``, tile to top). The worst flat setup, +17.4 ps, runs from the input port ``ev_valid`` to ``g_station[0].u_station.evb_config[21]``, the same input and register bank as build 1's top miss (the report ``flat_slow_func_max.rpt``); the top's own sign-off reads the same path at +25.2 ps, its worst (``func/SS/setup.rpt``). Why flat timing reads it 7.8 ps lower was not looked into. The netlist simulations are zero-delay. The drop maps ``runs/ir_*.png``, the top's picture ``runs/crd_top_floorplan.png`` and the tile's ``runs/crd_tile_routed.png`` are this build's (``make ir-maps``; ``make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan`` and ``make tile-image TILE_IMAGE_STAGE=6_final``, run on its folder afterwards).
+
+The top's setup, +25.2 ps here, is less than builds 2 and 3's +53.3 ps, which came after the SLVT swap; it is above the 10 ps that the ECO stage aims at, so the swap left it. The tile's hold, +10.8 ps, and the top's, +11.1 ps, sit just above the flow's 10 ps hold margin, as in every build.

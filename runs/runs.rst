@@ -150,6 +150,18 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 30,367
      - 4,376.0
      - release-01
+   * - crd_tile
+     - 9
+     - 12
+     - 6_final
+     - +16.7
+     - 0
+     - +10.8
+     -
+     - 0
+     - 30,367
+     - 4,376.0
+     - release-01
    * - crd_top
      - 1
      - 16
@@ -354,5 +366,17 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 15,982
      - 61,000
      - release-01
+   * - crd_top
+     - 18
+     - 12
+     - 6_final
+     - +25.2
+     - 0
+     - +11.1
+     -
+     - 0
+     - 16,246
+     - 61,019
+     - release-01
 
-Tile run 8 and top run 17 (release build 3, release 1.0) are the current state, equal in every figure to tile run 7 and top run 16; the top's area counts its 58,808 um2 of SRAMs and tiles. Rows of run 11 before ``6_final`` come from ``make top-figures``, on the flow's constraints and the stage's own parasitics. The pictures are ``crd_tile_routed.png`` (tile run 6), ``crd_top_routed.png`` (top run 12, macros and the M8 and M9 grid), ``crd_top_clock.png`` (top run 12, clock nets on M4 to M7), ``crd_tile_placed.png`` (tile run 5), ``crd_top_placed.png`` (top run 8) and ``crd_top_floorplan.png`` (top run 16: tiles, SRAMs, spine cells and the clock nets on M2 to M7). ``ir_{tile,top,both}_{VDD,VSS}.png`` are the static drop maps of release build 2 at 1.25 times the workload's power, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from ``make ir-drop``'s node voltages; each picture's title gives its worst drop.
+Tile run 9 and top run 18 (release build 5, release 1.0, on a replaced build machine) are the current state. Tile run 8 and top run 17 (release build 3) equal tile run 7 and top run 16 in every figure. The top's area counts its 58,808 um2 of SRAMs and tiles. Rows of run 11 before ``6_final`` come from ``make top-figures``, on the flow's constraints and the stage's own parasitics. The pictures are ``crd_tile_routed.png`` (tile run 9), ``crd_top_routed.png`` (top run 12, macros and the M8 and M9 grid), ``crd_top_clock.png`` (top run 12, clock nets on M4 to M7), ``crd_tile_placed.png`` (tile run 5), ``crd_top_placed.png`` (top run 8) and ``crd_top_floorplan.png`` (top run 18: tiles, SRAMs, spine cells and the clock nets on M2 to M7). ``ir_{tile,top,both}_{VDD,VSS}.png`` are the static drop maps of release build 5 at 1.25 times the workload's power, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from ``make ir-drop``'s node voltages; each picture's title gives its worst drop.

@@ -2,36 +2,36 @@
 
 Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front-end die. It watches a 48 by 32 detector lattice, one round every 49 cycles on a 32-bit stream from the readout link PHY, finds bursts by a sliding eight-round window of 3x3 event counts and a region-growing array, and sends every round on to the die-to-die PHY on a 64-bit stream with the burst's detectors erased and flagged. It is built in ASAP7 at 1.0 GHz as eight hardened tiles (`crd_tile`) under a top level (`crd_top`) that holds the spine logic, eight history SRAMs, the TAP and memory BIST.
 
-![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 16)](runs/crd_top_floorplan.png)
+![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 18)](runs/crd_top_floorplan.png)
 
-This is release 1.0, at commit 8b7f239 and later commits that change only documents. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit cffca0e (release build 3, `runs/release-01.rst`) built both levels and passed every own check, the tile's sign-off run and every check of the top's but one item: that commit still listed the top's earlier slack miss in `signoff/pending`, which commit 0645ea2 removed. On build 3's databases, `signoff run --release` then gave SIGNOFF PASS at the top, and release build 2 (commit b7c687b, whose figures build 3 repeated to the last digit) passed `signoff run --release` at both levels. A `make signoff` from an empty build folder at a commit with an empty `signoff/pending` has not been run yet.
+This is release 1.0, at commit b2be94c and later commits that change only documents. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit b2be94c (release build 5, `runs/release-01.rst`) built both levels to GDS, gave SIGNOFF PASS at `crd_tile` and at `crd_top`, and passed every own check and netlist simulation: `make signoff: 12 steps, 0 failed`, in 8,762 s. `signoff/pending` is empty. The `lock` check reads the locked limits beside the checkout, which a clean clone elsewhere does not have, so it did not apply in that build; the committed limits are those copies.
 
 ## Targets
 
-Figures are from release build 3 (commit cffca0e, tile run 8 and top run 17), which repeated release build 2's exactly. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
+Figures are from release build 5 (commit b2be94c, tile run 9 and top run 18). Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Tile size | 25,000 instances | 27,293 synthesized; 30,367 placed, 3,370 of them hold buffers, at COLS = 12 | tile run 8 | nearest that COLS 12 to 20 allows |
-| Top size | 14,000 instances | 11,708 synthesized; 15,982 placed, 2,737 of them hold buffers | top run 17 | synthesized size met; hold buffers take the placed count over |
+| Tile size | 25,000 instances | 27,293 synthesized; 30,367 placed, 3,370 of them hold buffers, at COLS = 12 | tile run 9 | nearest that COLS 12 to 20 allows |
+| Top size | 14,000 instances | 11,708 synthesized; 16,246 placed, 3,138 of them hold buffers | top run 18 | synthesized size met; hold buffers take the placed count over |
 | Throughput, cycles per word | at most 1.0 | 49 / 49 = 1.0 | sign-off `bench`, both levels | met on RTL and netlist |
 | Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
-| Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +399.6 ps setup and +110.0 ps hold, flat | bench workload, `make flat-timing` | met |
-| Tile timing, func and shift, SS and FF | all slack met | setup +16.6 ps, hold +11.0 ps | tile sign-off, run 8 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +53.3 ps, hold +10.9 ps | top sign-off, run 17 | met |
-| Flat timing across both levels | all slack met | setup +38.0 ps, hold +10.9 ps; every bus between the levels at least +233.4 ps setup and +17.2 ps hold | `make flat-timing` | met |
-| Clock insertion, pin to any flop, flat | at most 595 ps | 526.5 ps | `make clock-check` | met |
-| Die-wide skew, flat | at most 100 ps | 83.1 ps | `make clock-check` | met |
-| Port registers' clock spread | at most 50 ps | top 39.9 ps, tile 13.9 ps | sign-off `port_skew_ns` | met |
-| Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.324/0.315%, top 1.698/1.738%, both 2.022/2.053% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.229%, top 1.329% of 0.7 V | `make ir-drop`, drop maps `runs/ir_*.png`; sign-off `ir` | met |
-| SLVT share | at most 25% of cells a level | tile 0.25% (75 cells), top 0.82% (131 cells) | `make slvt-share` | met |
+| Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +402.5 ps setup and +107.8 ps hold, flat | bench workload, `make flat-timing` | met |
+| Tile timing, func and shift, SS and FF | all slack met | setup +16.7 ps, hold +10.8 ps | tile sign-off, run 9 | met |
+| Top timing, func and shift, SS and FF | all slack met | setup +25.2 ps, hold +11.1 ps | top sign-off, run 18 | met |
+| Flat timing across both levels | all slack met | setup +17.4 ps, hold +11.1 ps; every bus between the levels at least +192.3 ps setup and +25.6 ps hold | `make flat-timing` | met |
+| Clock insertion, pin to any flop, flat | at most 595 ps | 527.6 ps | `make clock-check` | met |
+| Die-wide skew, flat | at most 100 ps | 80.3 ps | `make clock-check` | met |
+| Port registers' clock spread | at most 50 ps | top 36.3 ps, tile 14.1 ps | sign-off `port_skew_ns` | met |
+| Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.324/0.315%, top 1.695/1.738%, both 2.019/2.053% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.229%, top 1.329% of 0.7 V | `make ir-drop`, drop maps `runs/ir_*.png`; sign-off `ir` | met |
+| SLVT share | at most 25% of cells a level | tile 0.25% (75 cells), top 0.42% (68 cells) | `make slvt-share` | met |
 | Die size | tile at most 6,648.8 um2, top at most 93,344.7 um2 | 6,648.8 and 93,344.6 um2 | sign-off `goals` | met |
 | DRC and LVS | clean | 0 violations, LVS pass at both levels | sign-off `drc`, `lvs` | met |
 | Scan chain length | at most 2,000 flops | tile chains 1,247 or 1,246, top 1,398 and 1,397; all 34 shift on the netlist | `make netlist-sim` | met |
 | Memory BIST through the TAP | passing on the final netlist | passes in 5 polls, and flags an injected SRAM fault | `make netlist-sim` | met |
 | Power at the workload | none set | 67.5 mW at TT (tiles and SRAMs 61.0 mW; the SRAMs' share is an estimate) | top sign-off `power` | recorded |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 97.4% | sign-off `coverage` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | tile 93.3%, top 86.7% (control 95.0%) | sign-off `mutants` | met |
+| Mutants | 26 of 30 and 14 of 20 caught | tile 93.3%, top 90.0% (control 95.0%) | sign-off `mutants` | met |
 
 The mutants that survive are argued equivalent in the specification (Test, Mutant survivors). The netlist simulations are zero-delay.
 
@@ -60,7 +60,7 @@ Other targets:
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
-The full build is `make signoff`. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
+The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine (release build 5). A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
 
 ## Layout
 
