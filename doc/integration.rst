@@ -167,4 +167,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release build 2 passed sign-off at both levels and every own check. Release build 3, a ``make signoff`` from an empty build folder at commit cffca0e, repeated every figure, and its top passed sign-off's release run once the stale pending row of that commit was removed (``runs/release-01.rst``). Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release build 5, one ``make signoff`` from an empty build folder at commit b2be94c, passed sign-off at both levels and every own check, and ``signoff run --release`` on its databases passed at both levels (``runs/release-01.rst``). On the earlier build machine, with other routed figures, release build 2 had passed at both levels, and release build 3 at the top once its commit's stale pending row was removed. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.

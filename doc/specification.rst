@@ -406,7 +406,7 @@ Static drop is limited to 3% per rail at 1.25 times the power of the sustained w
 
 The drop figure of ``make ir-drop`` has one basis. Power is the typical corner's, from the workload's activity, and the current is that power at the typical corner's own 0.7 V supply. The drop is then taken as a share of the slow corner's 0.63 V, the lowest supply in the targets. This overstates the drop at SS by about a tenth, because dynamic current falls with the supply, and leaves the SS corner's higher leakage to that margin. Sign-off's own ``ir`` check takes the typical corner's power at its supply too, but judges the drop as a share of 0.7 V, so its percentages read a tenth lower than these.
 
-Release build 2 (commit b7c687b, top run 16 on tile run 7) measured, on this basis:
+Release build 5 (commit b2be94c, top run 18 on tile run 9) measured, on this basis:
 
 .. list-table::
    :header-rows: 1
@@ -417,14 +417,14 @@ Release build 2 (commit b7c687b, top run 16 on tile run 7) measured, on this bas
      - Both, worst of each added (limit 3%)
    * - VDD
      - 0.324%
-     - 1.698%
-     - 2.022%
+     - 1.695%
+     - 2.019%
    * - VSS
      - 0.315%
      - 1.738%
      - 2.053%
 
-Sign-off's ``ir`` check on the same build read 0.229% for the tile and 1.329% for the top at the workload, of 0.7 V. ``make ir-maps`` draws each rail of each level, and of both levels with each tile's own drop added to the drop that the top's analysis gives at that tile, from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``); release build 2's maps are ``runs/ir_{tile,top,both}_{VDD,VSS}.png``. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
+Sign-off's ``ir`` check on the same build read 0.229% for the tile and 1.329% for the top at the workload, of 0.7 V. ``make ir-maps`` draws each rail of each level, and of both levels with each tile's own drop added to the drop that the top's analysis gives at that tile, from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``); release build 5's maps are ``runs/ir_{tile,top,both}_{VDD,VSS}.png``. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
 
 Test
 ----

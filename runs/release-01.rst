@@ -326,4 +326,11 @@ Own checks on this build, each on sign-off's parasitics:
 
 In flat timing the flag paths between tiles read at least +402.5 ps of setup and +107.8 ps of hold, and the buses between the levels at least +192.3 ps (``disp_valid``, tile to top) and +25.6 ps (``hist_new_data``, tile to top). The worst flat setup, +17.4 ps, runs from the input port ``ev_valid`` to ``g_station[0].u_station.evb_config[21]``, the same input and register bank as build 1's top miss (the report ``flat_slow_func_max.rpt``); the top's own sign-off reads the same path at +25.2 ps, its worst (``func/SS/setup.rpt``). Why flat timing reads it 7.8 ps lower was not looked into. The netlist simulations are zero-delay. The drop maps ``runs/ir_*.png``, the top's picture ``runs/crd_top_floorplan.png`` and the tile's ``runs/crd_tile_routed.png`` are this build's (``make ir-maps``; ``make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan`` and ``make tile-image TILE_IMAGE_STAGE=6_final``, run on its folder afterwards).
 
+After the build, ``signoff run --release`` ran on build 5's databases from the project's own checkout, where the locked limits lie beside it (4 threads for the tile, 23 minutes; 10 for the top, 25 minutes; each with its own ``--out``). Both passed, ``lock`` among them, and each ``record`` check found the figures within bounds of ``runs/signoff.csv`` as build 5 wrote it:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The top's setup, +25.2 ps here, is less than builds 2 and 3's +53.3 ps, which came after the SLVT swap; it is above the 10 ps that the ECO stage aims at, so the swap left it. The tile's hold, +10.8 ps, and the top's, +11.1 ps, sit just above the flow's 10 ps hold margin, as in every build.

@@ -4,7 +4,7 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 ![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 18)](runs/crd_top_floorplan.png)
 
-This is release 1.0, at commit b2be94c and later commits that change only documents. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit b2be94c (release build 5, `runs/release-01.rst`) built both levels to GDS, gave SIGNOFF PASS at `crd_tile` and at `crd_top`, and passed every own check and netlist simulation: `make signoff: 12 steps, 0 failed`, in 8,762 s. `signoff/pending` is empty. The `lock` check reads the locked limits beside the checkout, which a clean clone elsewhere does not have, so it did not apply in that build; the committed limits are those copies.
+This is release 1.0, at commit b2be94c and later commits that change only documents. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit b2be94c (release build 5, `runs/release-01.rst`) built both levels to GDS, gave SIGNOFF PASS at `crd_tile` and at `crd_top`, and passed every own check and netlist simulation: `make signoff: 12 steps, 0 failed`, in 8,762 s. `signoff/pending` is empty. The `lock` check reads the locked limits beside the checkout, which a clean clone elsewhere does not have, so it did not apply in that build; `signoff run --release` on build 5's databases, from a checkout with the locked limits beside it, then gave SIGNOFF PASS at both levels with `lock` and `record` passing.
 
 ## Targets
 
