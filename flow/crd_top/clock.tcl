@@ -76,12 +76,42 @@ proc parent_net {net} {
   return NULL
 }
 
-# each SRAM clock pin hangs on the lowest net above the leaf of its address
-# registers that clocks it at least 40 ps ahead of them, so the macro meets its
-# 50 ps hold time with a short data path; the SRAMs hang before the columns
-# are balanced, because a clock pin on an upper net delays every register below
-# it (53 ps in column 0 when they were hung after the balance)
+# distance in um from a pin to the driver of a net
+proc driver_distance {net iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [$iterm getBBox]
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set box [[$candidate getInst] getBBox]
+      return [expr {(abs([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) \
+        + abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax])) / 2.0 / $dbu}]
+    }
+  }
+  return 0.0
+}
+
+proc earliest_arrival {iterms} {
+  set earliest ""
+  foreach iterm $iterms {
+    set time [arrival $iterm]
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+# each SRAM clock pin hangs on the lowest net above the leaf of its earliest
+# input register that clocks it at least 40 ps ahead of every register that
+# drives it, so the macro meets its 50 ps hold time with a short data path.
+# A net whose driver stands over 50 um from the pin is not taken: tile 7's SRAM,
+# measured against its address registers alone, went on the next column's tap
+# 132 um away, read 41.6 ps ahead on placement estimates, and was clocked 56 ps
+# after its write-data registers once routed (623 hold buffers). The SRAMs hang
+# before the columns are balanced, because a clock pin on an upper net delays
+# every register below it (53 ps in column 0 when they were hung after the balance)
 set sram_lead 40.0
+set sram_reach 50.0
 set sram_file [open $::env(RESULTS_DIR)/sram_clock_pins.txt]
 while {[gets $sram_file line] >= 0} {
   # names keep their escaped brackets, so the line is split, not read as a list
@@ -90,33 +120,58 @@ while {[gets $sram_file line] >= 0} {
   if {$inst eq "NULL"} {
     error "clock: no instance $inst_name"
   }
-  set register_pin [register_clock_pin [$inst findITerm addr_in\[0\]]]
-  if {$register_pin eq "NULL"} {
-    error "clock: no register found behind $inst_name/addr_in\[0\]"
+
+  # registers behind every input of the macro
+  set register_pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $pin_name || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set register_pin [register_clock_pin $iterm]
+    if {$register_pin ne "NULL" && $register_pin ni $register_pins} {
+      lappend register_pins $register_pin
+    }
   }
-  set register_arrival [arrival $register_pin]
+  if {[llength $register_pins] == 0} {
+    error "clock: no register found behind the inputs of $inst_name"
+  }
+  set first [lindex $register_pins 0]
+  foreach register_pin $register_pins {
+    if {[arrival $register_pin] < [arrival $first]} {
+      set first $register_pin
+    }
+  }
+
   set clock_pin [$inst findITerm $pin_name]
-  set net [parent_net [$register_pin getNet]]
+  set leaf [$first getNet]
+  set net [parent_net $leaf]
+  set taken NULL
   set lead 0.0
-  while {$net ne "NULL" && ![$net isDoNotTouch]} {
+  while {$net ne "NULL" && ![$net isDoNotTouch] && [driver_distance $net $clock_pin] <= $sram_reach} {
     $clock_pin connect $net
     estimate_parasitics -placement
-    set lead [expr {$register_arrival - [arrival $clock_pin]}]
+    set taken $net
+    set lead [expr {[earliest_arrival $register_pins] - [arrival $clock_pin]}]
     if {$lead >= $sram_lead} {
       break
     }
+    $clock_pin disconnect
     set above [parent_net $net]
-    if {$above eq "NULL" || [$above isDoNotTouch]} {
+    if {$above eq "NULL" || [$above isDoNotTouch] || [driver_distance $above $clock_pin] > $sram_reach} {
       break
     }
-    $clock_pin disconnect
     set net $above
   }
-  if {[$clock_pin getNet] eq "NULL"} {
-    error "clock: $inst_name/$pin_name found no clock net"
+  if {$taken eq "NULL"} {
+    set taken $leaf
   }
-  puts [format "clock: %s/%s on %s, %.1f ps ahead of its address registers" \
-    $inst_name $pin_name [[$clock_pin getNet] getName] $lead]
+  if {[$clock_pin getNet] eq "NULL"} {
+    $clock_pin connect $taken
+    estimate_parasitics -placement
+    set lead [expr {[earliest_arrival $register_pins] - [arrival $clock_pin]}]
+  }
+  puts [format "clock: %s/%s on %s, %.1f ps ahead of the earliest of its %d input registers" \
+    $inst_name $pin_name [$taken getName] $lead [llength $register_pins]]
 }
 close $sram_file
 

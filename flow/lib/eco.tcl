@@ -101,9 +101,23 @@ proc eco_hold_buffers {round target setup_margin} {
       continue
     }
     set setup [expr {[sta::time_ui_sta $setup] * 1e12}]
+
+    # an endpoint short of setup for its buffers first takes SLVT cells on its
+    # worst setup path, which needs no new wire; the swaps are taken back when
+    # they do not make the room
     if {$setup - $count * $buffer_setup < $setup_margin} {
-      lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name $slack $setup]
-      continue
+      set changes [vt_swap_path $pin]
+      set slack [expr {[sta::time_ui_sta [get_property $pin slack_min]] * 1e12}]
+      set faster [expr {[sta::time_ui_sta [get_property $pin slack_max]] * 1e12}]
+      set count [expr {max(0, int(ceil(($target - $slack) / $buffer_hold)))}]
+      if {$faster - $count * $buffer_setup < $setup_margin} {
+        vt_swap_back $changes
+        lappend left [format "%s (hold %.1f ps, setup %.1f ps, %.1f ps with %d SLVT cells)" \
+          $name $slack $setup $faster [dict size $changes]]
+        continue
+      }
+      puts [format "eco: %d SLVT cells on the setup path to %s, setup %.1f to %.1f ps" \
+        [dict size $changes] $name $setup $faster]
     }
     set box [$inst getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -164,7 +178,20 @@ proc eco_round {round trigger target} {
   eco_detailed_route
   eco_extract 5_3_eco_$round
   eco_report "after round $round"
+  eco_slew "after round $round"
   return 1
+}
+
+# routing again from the guides can lengthen a net past the slew limit
+proc eco_slew {label} {
+  set count [sta::max_slew_violation_count]
+  if {$count == 0} {
+    return
+  }
+  puts "eco: $label, $count pins over the slew limit"
+  vt_swap_slew
+  puts "eco: $label, [sta::max_slew_violation_count] pins over the slew limit after SLVT swaps"
+  eco_report "$label, after slew swaps"
 }
 
 # rounds until extracted hold meets the trigger; routing again from the guides
@@ -211,4 +238,5 @@ proc eco_stage {sdc trigger target rounds setup_margin} {
   if {[vt_swap_setup $setup_margin $trigger 5] > 0} {
     eco_report "func, after SLVT swaps"
   }
+  eco_slew "func"
 }

@@ -59,3 +59,85 @@ proc vt_swap_setup {setup_margin hold_floor passes} {
   }
   return $swapped
 }
+
+# the cells of the worst setup path to one pin take their SLVT flavour, to
+# make room for hold buffers at that pin; the names and old masters are
+# returned, so that the caller can take them back
+proc vt_swap_path {pin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set changes {}
+  foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
+    foreach path_pin [[$path_end path] pins] {
+      set inst [$block findInst [get_full_name [$path_pin instance]]]
+      if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set name [$master getName]
+      if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      set twin [$db findMaster $faster]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      dict set changes [$inst getName] $name
+      $inst swapMaster $twin
+    }
+  }
+  return $changes
+}
+
+proc vt_swap_back {changes} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  dict for {name master} $changes {
+    [$block findInst $name] swapMaster [$db findMaster $master]
+  }
+}
+
+# a driver whose output or load pins break the slew limit takes its SLVT
+# flavour, which drives the same wire harder without new routing
+proc vt_swap_slew {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  if {[sta::max_slew_violation_count] == 0} {
+    return 0
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts "eco: slew at $name, not an instance pin"
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [$driver instance]]]
+      if {$inst ne "NULL" && $inst ni $drivers} {
+        lappend drivers $inst
+      }
+    }
+  }
+  set swapped 0
+  foreach inst $drivers {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster] || [$db findMaster $faster] eq "NULL"} {
+      puts "eco: slew at [$inst getName] ($name) has no faster flavour"
+      continue
+    }
+    $inst swapMaster [$db findMaster $faster]
+    incr swapped
+    puts "eco: [$inst getName] $name to $faster for slew"
+  }
+  return $swapped
+}
