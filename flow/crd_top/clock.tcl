@@ -101,17 +101,23 @@ proc earliest_arrival {iterms} {
   return $earliest
 }
 
-# each SRAM clock pin hangs on the lowest net above the leaf of its earliest
-# input register that clocks it at least 40 ps ahead of every register that
-# drives it, so the macro meets its 50 ps hold time with a short data path.
-# A net whose driver stands over 50 um from the pin is not taken: tile 7's SRAM,
-# measured against its address registers alone, went on the next column's tap
-# 132 um away, read 41.6 ps ahead on placement estimates, and was clocked 56 ps
-# after its write-data registers once routed (623 hold buffers). The SRAMs hang
-# before the columns are balanced, because a clock pin on an upper net delays
-# every register below it (53 ps in column 0 when they were hung after the balance)
+# each SRAM clock pin gets a buffer of its own beside it, whose input hangs on
+# the lowest net above the leaf of the SRAM's earliest input register that
+# clocks the macro at least 40 ps ahead of every register that drives it, so it
+# meets its 50 ps hold time with a short data path. The macro's clock pin loads
+# 25 fF: driven straight over a long wire, tile 7's SRAM read 41.6 ps ahead of
+# its address registers on placement estimates and was clocked 56 ps after its
+# write-data registers once routed (623 hold buffers). A net whose driver stands
+# over 60 um from the pin is not taken, which keeps each SRAM on its own
+# column's tree (the root nets of a column are at most 54 um from its SRAMs).
+# The SRAMs hang before the columns are balanced, because a clock pin on an
+# upper net delays every register below it (53 ps in column 0 when they were
+# hung after the balance)
 set sram_lead 40.0
-set sram_reach 50.0
+set sram_reach 60.0
+set sram_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_count 0
+set dbu [$block getDbUnitsPerMicron]
 set sram_file [open $::env(RESULTS_DIR)/sram_clock_pins.txt]
 while {[gets $sram_file line] >= 0} {
   # names keep their escaped brackets, so the line is split, not read as a list
@@ -142,22 +148,43 @@ while {[gets $sram_file line] >= 0} {
     }
   }
 
+  # the buffer stands outside the macro's edge at its clock pin
   set clock_pin [$inst findITerm $pin_name]
+  set buffer [odb::dbInst_create $block $sram_master clk_sram_$sram_count]
+  set buffer_net [odb::dbNet_create $block clk_sram_${sram_count}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $clock_pin connect $buffer_net
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  set pin_box [$clock_pin getBBox]
+  set macro_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - 2 * $dbu - [$sram_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + 2 * $dbu}]
+  }
+  $buffer setLocation $buffer_x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set buffer_input [$buffer findITerm A]
+  incr sram_count
+
   set leaf [$first getNet]
   set net [parent_net $leaf]
   set taken NULL
   set lead 0.0
-  while {$net ne "NULL" && ![$net isDoNotTouch] && [driver_distance $net $clock_pin] <= $sram_reach} {
-    $clock_pin connect $net
+  while {$net ne "NULL" && ![$net isDoNotTouch] && [driver_distance $net $buffer_input] <= $sram_reach} {
+    $buffer_input connect $net
     estimate_parasitics -placement
     set taken $net
     set lead [expr {[earliest_arrival $register_pins] - [arrival $clock_pin]}]
     if {$lead >= $sram_lead} {
       break
     }
-    $clock_pin disconnect
+    $buffer_input disconnect
     set above [parent_net $net]
-    if {$above eq "NULL" || [$above isDoNotTouch] || [driver_distance $above $clock_pin] > $sram_reach} {
+    if {$above eq "NULL" || [$above isDoNotTouch] || [driver_distance $above $buffer_input] > $sram_reach} {
       break
     }
     set net $above
@@ -165,13 +192,13 @@ while {[gets $sram_file line] >= 0} {
   if {$taken eq "NULL"} {
     set taken $leaf
   }
-  if {[$clock_pin getNet] eq "NULL"} {
-    $clock_pin connect $taken
+  if {[$buffer_input getNet] eq "NULL"} {
+    $buffer_input connect $taken
     estimate_parasitics -placement
     set lead [expr {[earliest_arrival $register_pins] - [arrival $clock_pin]}]
   }
-  puts [format "clock: %s/%s on %s, %.1f ps ahead of the earliest of its %d input registers" \
-    $inst_name $pin_name [$taken getName] $lead [llength $register_pins]]
+  puts [format "clock: %s/%s through %s on %s, %.1f ps ahead of the earliest of its %d input registers" \
+    $inst_name $pin_name [$buffer getName] [$taken getName] $lead [llength $register_pins]]
 }
 close $sram_file
 
@@ -223,7 +250,7 @@ for {set column 0} {[$block findInst clk_tap_$column] ne "NULL"} {incr column} {
   puts [format "clock: column %d, tile flops at %.1f ps, %d registers at %.1f ps after %d delay buffers" \
     $column $target [llength $registers] [mean_arrival $registers] $added]
 }
-set delay_cells [get_cells -quiet clk_delay_*]
+set delay_cells [get_cells -quiet {clk_delay_* clk_sram_*}]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $delay_cells -filter "direction == output"]]
