@@ -55,8 +55,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R9
      - SRAM input hold at FF is about 30 ps short on the register-to-SRAM paths when the SRAM clock pin is on the same tree level as its input registers.
      - Minor
-     - SRAM clock pins are hung on the lowest net of the register tree that clocks them at least 40 ps ahead of their address registers, before the columns are balanced, so that their load is in the balance.
-     - Top timing at FF after the clock tree (sign-off run of the top); run records top-02 and top-04.
+     - Each SRAM clock pin has a buffer of its own beside the macro, hung on the lowest net of its own column's register tree that clocks it at least 40 ps ahead of the earliest register behind any of its inputs, before the columns are balanced, so that its load is in the balance.
+     - Top timing at FF after the clock tree (sign-off run of the top); run records top-02, top-04 and release-03; SRAM input class of the hold census.
    * - R10
      - The clock trunk was planned east along the spine on M7, which is vertical in ASAP7, and its delay on default clock RC was underestimated.
      - Minor

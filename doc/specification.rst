@@ -292,7 +292,7 @@ Clocking
 
 ``clk`` enters at the northwest corner and runs as a buffered trunk down the west strip to the spine and east along the spine to its centre. There it splits to the centre of each half of the spine and again to each tile column, so that every column is reached through the same six buffers and the same wire length. Trunk nets have a routing rule of double spacing, and clock nets route on M4 to M7. Double width as well left 72 router violations at the trunk's vias. No tracks are reserved for the trunk.
 
-Each column has a tile buffer, which drives the clock pins of the column's two tiles, and a register tap beside it, below which the tree builder grows the column's register tree. Every ``clk`` register of the top joins the tap of the nearest column, the strips' stream registers included. After the tree is built, each SRAM clock pin is hung on the lowest net of the register tree that clocks it at least 40 ps ahead of its address registers, to meet the SRAM's 50 ps hold. Delay buffers are then put in front of each register tap until the mean arrival at the column's registers is within 10 ps of the tiles' flops, which is the mean arrival at the tile clock pins plus the tile's own insertion from its slow timing view (``max_clock_tree_path``). The SRAMs must hang first, because an SRAM clock pin on an upper net of a column's tree delays every register below it (by 53 ps in column 0 of top run 12, which hung them after the balance and missed the port registers' spread). The scripts are ``flow/crd_top/clock_trunk.tcl`` and ``flow/crd_top/clock.tcl``.
+Each column has a tile buffer, which drives the clock pins of the column's two tiles, and a register tap beside it, below which the tree builder grows the column's register tree. Every ``clk`` register of the top joins the tap of the nearest column, the strips' stream registers included. After the tree is built, each SRAM clock pin is driven by a buffer of its own beside the macro (``clk_sram_*``), and that buffer's input is hung on the lowest net of the column's register tree that clocks the SRAM at least 40 ps ahead of the earliest register behind any of its inputs, to meet the SRAM's 50 ps hold. The walk starts above the leaf of that earliest register and takes no net whose driver stands more than 60 um from the pin, so each SRAM stays on its own column's tree. The SRAM's clock pin loads 25 fF, and a long wire into it is slow. In release build 6 the pin of tile 7's SRAM hung straight on the next column's tap net, 132 um away, because only its address registers were measured and they had been placed under that column's tap. The lead read 41.6 ps on placement estimates, and the routed SRAM clock came 56 ps after its write-data registers at FF, which took 623 hold buffers. Delay buffers are then put in front of each register tap until the mean arrival at the column's registers is within 10 ps of the tiles' flops, which is the mean arrival at the tile clock pins plus the tile's own insertion from its slow timing view (``max_clock_tree_path``). The SRAMs must hang first, because an SRAM clock pin on an upper net of a column's tree delays every register below it (by 53 ps in column 0 of top run 12, which hung them after the balance and missed the port registers' spread). The scripts are ``flow/crd_top/clock_trunk.tcl`` and ``flow/crd_top/clock.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +359,7 @@ Timing closure
 
 Both levels are repaired at the slow and fast corners in one session, with the macros' views at each corner. Until routing, repair works on estimated parasitics. The ECO stage (``flow/lib/eco.tcl``, run by each level's ``eco.tcl`` before the filler cells) then extracts a copy of the routed block, in a session of its own because extraction rewrites the wires it reads, on the same basis as sign-off: the kit's extraction rules with the cut resistances of the platform's RC settings, and the one SPEF read for each corner. Port budgets are taken again from the routed tree.
 
-Hold is repaired to 12 ps on estimates. Where extraction then reads hold under 10.5 ps, the ECO puts delay buffers in front of every endpoint under 12 ps, as many as its extracted slack asks for at 10 ps a buffer (a BUFx2 adds at least 12.2 ps at FF), with every placed cell locked. It then routes the block again in detail from its guides and extracts it again, and it runs a second round if routing again leaves hold under 10.5 ps. An endpoint whose setup slack cannot take its buffers at 30 ps each is left and named in the log. ``repair_timing`` is not used there, because a net that it changes loses its extracted parasitics to a placement estimate: in a trial of the top, the estimate read a station-to-station path 10 ps slower than it routes, so the resizer took the path as repaired and two rounds left it at +3.9 ps. The resizer cannot repair setup on the routed block, because it stops in the global router there, so the stage ends by moving the cells of every path under 10 ps of setup in the ``func`` mode to the SLVT flavour of their own footprint (``flow/lib/vt_swap.tcl``). The flavours differ only in their implant layers, so no wire changes and the extracted parasitics stay valid. A pass of swaps that would take hold under 10.5 ps is taken back. The swaps are timed in ``func``, as sign-off times it, because the flow's own mode leaves ``scan_en`` free at 1 GHz, and the tile's worst path there, ``scan_en`` to an SE pin, is timed in no sign-off mode.
+Hold is repaired to 12 ps on estimates. Where extraction then reads hold under 10.5 ps, the ECO puts delay buffers in front of every endpoint under 12 ps, as many as its extracted slack asks for at 10 ps a buffer (a BUFx2 adds at least 12.2 ps at FF), with every placed cell locked. It then routes the block again in detail from its guides and extracts it again, and it runs a second round if routing again leaves hold under 10.5 ps. An endpoint whose setup slack cannot take its buffers at 30 ps each first has the cells of its worst setup path moved to SLVT, and it is left and named in the log only when that does not make the room. In release build 6 such an endpoint (``evb_north[4]`` of station 0, 35.6 ps of setup for one buffer) was left at 9.8 ps of hold, because the swaps came only after the hold rounds. After each routing pass and at the end of the stage, the driver of any pin over the slew limit also takes its SLVT flavour, which drives the same wire harder. Routing again from the guides had taken one 76 um net of the top to 0.3375 ns against 0.32 ns in build 6. ``repair_timing`` is not used there, because a net that it changes loses its extracted parasitics to a placement estimate: in a trial of the top, the estimate read a station-to-station path 10 ps slower than it routes, so the resizer took the path as repaired and two rounds left it at +3.9 ps. The resizer cannot repair setup on the routed block, because it stops in the global router there, so the stage ends by moving the cells of every path under 10 ps of setup in the ``func`` mode to the SLVT flavour of their own footprint (``flow/lib/vt_swap.tcl``). The flavours differ only in their implant layers, so no wire changes and the extracted parasitics stay valid. A pass of swaps that would take hold under 10.5 ps is taken back. The swaps are timed in ``func``, as sign-off times it, because the flow's own mode leaves ``scan_en`` free at 1 GHz, and the tile's worst path there, ``scan_en`` to an SE pin, is timed in no sign-off mode.
 
 .. list-table::
    :header-rows: 1

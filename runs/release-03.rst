@@ -1,0 +1,65 @@
+Release 1.1: the top's ECO and SRAM clocks
+==========================================
+
+Release build 6 (run record release-02) signed off the tile but not the top. Its top's sign-off read hold +9.8 ps, under the 10 ps margin, at an endpoint that the ECO stage had left for want of setup slack, failed ``electrical`` on one net's slew after the ECO's reroutes, and carried 1,207 hold buffers, 623 of them at the write-data pins of tile 7's SRAM. Two commits answer the three faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Commit
+   * - ECO: an endpoint short of setup for its hold buffers first takes SLVT cells on its worst setup path; after each reroute and at the end, the driver of any pin over the slew limit takes its SLVT flavour
+     - a3c5003
+   * - Each SRAM clock pin gets a buffer of its own beside the macro, hung on its own column's tree against the earliest register behind any of its inputs
+     - a6578bb
+
+Tile 7's SRAM clock
+-------------------
+
+Release build 6's final top, timed at FF on its own SPEF in a session of its own, gave the cause. The SRAM's clock pin hung straight on column 2's tap net, because only its address registers were measured and the placer had put them under column 2's tap, while its write-data registers sit under column 3's. The pin loads 25 fF (the SRAM's Liberty), and the net ran 132 um to it:
+
+.. code-block:: text
+
+     3   43.5    8.1   12.7  200.9 ^ clk_tap_2/Y (BUFx12f_ASAP7_75t_L)
+               250.6  110.8  311.7 ^ g_tile[7].u_history_ram.u_ram/clk (fakeram_256x64)
+
+The write-data registers took the clock at 255.8 ps, so the SRAM was clocked 56 ps after them at FF, while the estimate in the tree step had read it 41.6 ps ahead of its address registers. The other seven SRAMs hung on nets whose drivers stood 9 to 44 um from their pins.
+
+Fix (a6578bb): the clock step gives each SRAM clock pin a BUFx4 beside the macro and hangs that buffer's input, not the pin, on the lowest net above the leaf of the SRAM's earliest input register that clocks the SRAM at least 40 ps ahead of every register behind its inputs (74 of them), taking no net whose driver stands more than 60 um away. A first version, with the pin hung directly and a 50 um reach, left tile 7's SRAM on a leaf net 53.4 ps late, because its column's root nets stand 54 um from the pin; that version was stopped in the tree step.
+
+The ECO stage
+-------------
+
+Top run 21 took release build 6's routed top (``5_2_route``) through the ECO stage of a3c5003, with the tree of build 6. The two endpoints that build 6 had left now took SLVT cells, and the slew was mended by one swap:
+
+.. code-block:: text
+
+    eco: routed setup 1.5 ps hold 2.4 ps
+    eco: 8 SLVT cells on the setup path to g_station[0].u_station.evb_north[4]$_SDFFCE_PP0P_/D, setup 35.6 to 107.3 ps
+    eco: 9 SLVT cells on the setup path to g_station[0].u_station.evb_north[15]$_SDFFCE_PP0P_/D, setup 30.3 to 114.8 ps
+    eco: round 1 put 70 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 1 setup 32.7 ps hold 8.4 ps
+    eco: after round 1, 2 pins over the slew limit
+    eco: _12137_ OAI22x1_ASAP7_75t_R to OAI22x1_ASAP7_75t_SL for slew
+    eco: after round 1, 0 pins over the slew limit after SLVT swaps
+    eco: round 2 put 19 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 2 setup 30.8 ps hold 10.9 ps
+    eco: func setup 30.5 ps hold 11.1 ps
+
+Top run 22 took the same top from its tree step on with both commits (a6578bb), on release build 6's tile views. The tree step hung every SRAM on its own column's tap nets:
+
+.. code-block:: text
+
+    clock: g_tile\[7\].u_history_ram.u_ram/clk through clk_sram_0 on clk_tap_3_net, 42.0 ps ahead of the earliest of its 74 input registers
+    clock: g_tile\[3\].u_history_ram.u_ram/clk through clk_sram_4 on clk_tap_3_net, 45.2 ps ahead of the earliest of its 74 input registers
+
+and the other six 57.3 to 80.2 ps ahead. The resizer reported 324 hold buffers after the tree and 27 after global routing, against 668 and 468 in release build 6. The ECO stage buffered 169 endpoints in one round:
+
+.. code-block:: text
+
+    eco: routed setup 49.2 ps hold 6.5 ps
+    eco: round 1 put 169 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 1 setup 49.9 ps hold 11.5 ps
+    eco: func setup 49.5 ps hold 11.5 ps
+
+``make hold-census`` on top run 22 counted 520 hold buffers against 1,207 in build 6: 276 on scan links (266 inside a branch), 227 at SRAM inputs (828 in build 6), 10 register to register and 7 on ``ev_*``, none on the buses from the tiles. Both runs were made in folders of their own, at the thread counts of ``make signoff`` or fewer, while release build 7 ran.
