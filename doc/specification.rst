@@ -316,38 +316,42 @@ Each column has a tile buffer, which drives the clock pins of the column's two t
 
 The growth flag path joins two tiles on different branches of the tree. It has about 600 ps of the 970 ps left after uncertainty. Its risk is hold, so every flag input has a hold budget at the tile level and flat hold is checked with both tiles' parasitics.
 
-The top guarantees a minimum delay at each tile input, counted like the tile's own port budgets from the clock of the tile's reference register (the register nearest its mean arrival). The tile's SDC takes these as its minimum input delays, so that the tile does not repair hold that the top's launch already gives. For a spine input the guarantee is the earliest arrival, flat at FF, of any top flop's data at the tile's first cell, after that register's early clock. It was measured on release 1.0 (``make tile-budgets``, release build 5) and is taken less 5 ps for another build's tree and the 3 ps of the driving cell that the tile's own timing adds. A flag changes no earlier than the sending tile's reference register's clock, because the sending tile holds its flag outputs to a minimum output delay of 0 ps. The tiles' mean arrivals at FF lay within 4.1 ps of each other, so a flag input's minimum delay is -10 ps. The tile's scan inputs come straight from the chip's ports and keep their 0 ps budget.
+The top guarantees a minimum delay at each tile input, counted like the tile's own port budgets from the clock of the tile's reference register (the register nearest its mean arrival). The tile's SDC takes these as its minimum input delays, so that the tile does not repair hold that the top's launch already gives. For a spine input the guarantee is the earliest arrival, flat at FF, of any top flop's data at the tile's first cell, after that register's early clock. It was first measured on release 1.0 (``make tile-budgets``, release build 5) and taken less 5 ps for another build's tree and the 3 ps of the driving cell that the tile's own timing adds. That was too little. With fewer hold buffers at the top and the SRAM clocks moved, release build 6 and top run 22 measured up to 15.1 ps less than release 1.0, and top run 22 gave five groups 1.0 to 5.1 ps less than the SDC assumed. A group's minimum input delay is now the least guarantee of those two builds less 15 ps, rounded down to 5 ps, where that is under its first value. The other groups keep their first value. A flag changes no earlier than the sending tile's reference register's clock, because the sending tile holds its flag outputs to a minimum output delay of 0 ps. The tiles' mean arrivals at FF lay within 4.1 ps of each other, so a flag input's minimum delay is -10 ps. The tile's scan inputs come straight from the chip's ports and keep their 0 ps budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Tile inputs
      - Launched by
-     - Measured on release 1.0 (ps)
+     - Least guarantee, release build 6 and top run 22 (ps)
      - Minimum input delay (ps)
-   * - ``rst``, ``evb_valid``, ``evb_first``, ``cfg_enable``, ``cfg_seed``, ``cfg_grow``, ``cfg_limit``, ``grow_start``, ``disp_load``
-     - station, reset and round-control flops
-     - 65.0 (``evb_first``)
-     - 55
+   * - ``rst``, ``evb_valid``, ``grow_start``, ``disp_load``
+     - reset, station and round-control flops
+     - 63.7 (``evb_valid``)
+     - 45
+   * - ``evb_first``, ``cfg_enable``, ``cfg_seed``, ``cfg_grow``, ``cfg_limit``
+     - station flops
+     - 49.9 (``cfg_grow``)
+     - 30
    * - ``evb_data``, ``cfg_hold``
      - station flops
-     - 49.9 (``evb_data``)
-     - 40
+     - 36.5 (``evb_data``)
+     - 20
    * - ``hist_old_valid``, ``grow_stop``, ``disp_req``
      - history, round-control and output flops
-     - 37.6 (``grow_stop``)
+     - 50.5 (``grow_stop``)
      - 25
    * - ``hist_old_data``
      - history read registers, on the SRAMs' early clock
-     - 23.7
+     - 36.7
      - 15
    * - ``flag_e_in``, ``flag_w_in``, ``flag_s_in``
      - the neighbouring tile's flag flops
-     - 44.7 (``flag_w_in``)
+     - 44.4 (``flag_w_in``)
      - -10
    * - ``scan_in``, ``scan_en``
      - chip ports
-     - 37.9 (``scan_in``)
+     - 42.1 (``scan_in``)
      - 0
 
 ``make tile-budgets`` measures the guarantee on every build and fails where any input group gets less than the tile's SDC assumes. ``make flat-timing`` holds every path between the levels, flags included, to the 10 ps hold margin at FF. The column balance keeps its aim at the tiles' slowest flop. Aiming the top's registers earlier would take the hold buffers off the buses from the tiles at the top (166 in release 1.0) but shorten every guarantee above, whose buffers would then go into all eight tile copies.

@@ -31,15 +31,22 @@ driver = "BUFx4_ASAP7_75t_R"
 # spine inputs: the least of each group's minimum is the top's guarantee, from
 # the earliest top flop that launches it
 [[timing.port]]
-name = ["rst", "evb_valid", "evb_first", "cfg_enable", "cfg_seed*", "cfg_grow*", "cfg_limit*", "grow_start", "disp_load"]
-input_ns = [0.055, 0.55]
+name = ["rst", "evb_valid", "grow_start", "disp_load"]
+input_ns = [0.045, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
+[[timing.port]]
+name = ["evb_first", "cfg_enable", "cfg_seed*", "cfg_grow*", "cfg_limit*"]
+input_ns = [0.03, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"
 
 [[timing.port]]
 name = ["evb_data*", "cfg_hold*"]
-input_ns = [0.04, 0.55]
+input_ns = [0.02, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 against = "mean"

@@ -49,10 +49,12 @@ set_output_delay {*}$at_clk -max 550 $spine_outputs
 set_output_delay {*}$at_clk -min 0 $spine_outputs
 
 # the top's guarantee at each spine input: its earliest arrival flat at FF
-# after the reference register's clock, less the driving cell and 5 ps. The
-# history read registers hang on the SRAMs' early clock
-set_input_delay {*}$at_clk -min 55 [get_ports {rst evb_valid evb_first cfg_enable cfg_seed[*] cfg_grow[*] cfg_limit[*] grow_start disp_load}]
-set_input_delay {*}$at_clk -min 40 [get_ports {evb_data[*] cfg_hold[*]}]
+# after the reference register's clock, the least of two top builds less 15 ps
+# for another build's tree, where that fell under the first budget. The history
+# read registers hang on the SRAMs' early clock
+set_input_delay {*}$at_clk -min 45 [get_ports {rst evb_valid grow_start disp_load}]
+set_input_delay {*}$at_clk -min 30 [get_ports {evb_first cfg_enable cfg_seed[*] cfg_grow[*] cfg_limit[*]}]
+set_input_delay {*}$at_clk -min 20 [get_ports {evb_data[*] cfg_hold[*]}]
 set_input_delay {*}$at_clk -min 25 [get_ports {hist_old_valid grow_stop disp_req}]
 set_input_delay {*}$at_clk -min 15 [get_ports {hist_old_data[*]}]
 
