@@ -63,3 +63,36 @@ and the other six 57.3 to 80.2 ps ahead. The resizer reported 324 hold buffers a
     eco: func setup 49.5 ps hold 11.5 ps
 
 ``make hold-census`` on top run 22 counted 520 hold buffers against 1,207 in build 6: 276 on scan links (266 inside a branch), 227 at SRAM inputs (828 in build 6), 10 register to register and 7 on ``ev_*``, none on the buses from the tiles. Both runs were made in folders of their own, at the thread counts of ``make signoff`` or fewer, while release build 7 ran.
+
+Sign-off's whole run on top run 22 (with ``-j 6``, without ``--record``) passed every check but two. ``electrical`` failed only because the open item that build 6 had left on slew no longer had anything under it (``nothing fails under the pending row crd_top:electrical: remove the row``), and ``record`` because the figures differ from release 1.0's recorded ones. Setup +49.4 ps at SS, hold +11.5 ps at FF, 13,469 placed cells, cell area 2,012.9 um2, 67.41 mW at the workload, port registers' spread 24.4 ps.
+
+The own checks on top run 22 with release build 6's tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - PASS: setup +35.1 ps, hold +10.5 ps; every bus and flag path at least +15.4 ps hold (``evb_data``)
+   * - ``clock-check``
+     - PASS: insertion 525.7 ps, skew 58.0 ps
+   * - ``slvt-share``
+     - PASS: tile 0.28% (76 of 27,451), top 0.61% (82 of 13,469)
+   * - ``ir-drop``
+     - PASS: at 1.25x, VDD tile 0.324%, top 1.698%, both 2.022%; VSS tile 0.312%, top 1.739%, both 2.051%
+   * - ``tile-budgets``
+     - FAIL: 10 of 38 input groups (five in each mode) get less than the tile SDC assumes
+
+.. code-block:: text
+
+      input            mode     guaranteed     sdc -min     margin
+      cfg_grow         func           49.9         55.0       -5.1
+      cfg_limit        func           50.8         55.0       -4.2
+      cfg_seed         func           51.4         55.0       -3.6
+      evb_data         func           36.5         40.0       -3.5
+      evb_first        func           54.0         55.0       -1.0
+
+Release build 6 had given the same groups 0.0 to 11.5 ps of margin. The guarantee moves with the top's tree and its hold buffers: against release 1.0's measurement, on which the budgets were set less 5 ps, build 6 and run 22 read up to 15.1 ps less (``evb_first``, 65.0 then 54.0 ps). Flat timing shows that the chip itself has the hold margin on these paths (at least 15.4 ps), because the top repairs hold at the tile pins against the tile's Liberty views. The shortfall is in the budget between the levels, which the tile's own sign-off takes as given.
+
+Fix (a083f44): where a group's least guarantee over build 6 and run 22, less 15 ps, falls under its budget, the budget is lowered to it, rounded down to 5 ps: 45 ps for ``rst``, ``evb_valid``, ``grow_start`` and ``disp_load``, 30 ps for ``evb_first`` and the ``cfg_*`` thresholds, enable and limit, 20 ps for ``evb_data`` and ``cfg_hold``. The tile's sign-off port budgets move with them. This changes the tile from synthesis on, so the tile will take more hold buffers at those inputs.
