@@ -93,6 +93,6 @@ The own checks on top run 22 with release build 6's tile:
       evb_data         func           36.5         40.0       -3.5
       evb_first        func           54.0         55.0       -1.0
 
-Release build 6 had given the same groups 0.0 to 11.5 ps of margin. The guarantee moves with the top's tree and its hold buffers: against release 1.0's measurement, on which the budgets were set less 5 ps, build 6 and run 22 read up to 15.1 ps less (``evb_first``, 65.0 then 54.0 ps). Flat timing shows that the chip itself has the hold margin on these paths (at least 15.4 ps), because the top repairs hold at the tile pins against the tile's Liberty views. The shortfall is in the budget between the levels, which the tile's own sign-off takes as given.
+Release build 6 had given the same groups 0.0 to 11.5 ps of margin. The guarantee moves with the top's tree and its hold buffers: against release 1.0's measurement, on which the budgets were set less 5 ps, build 6 and run 22 read up to 15.1 ps less (the group of ``evb_first`` and the thresholds, least 65.0 ps in release 1.0 and 49.9 ps in run 22). Flat timing shows that the chip itself has the hold margin on these paths (at least 15.4 ps), because the top repairs hold at the tile pins against the tile's Liberty views. The shortfall is in the budget between the levels, which the tile's own sign-off takes as given.
 
 Fix (a083f44): where a group's least guarantee over build 6 and run 22, less 15 ps, falls under its budget, the budget is lowered to it, rounded down to 5 ps: 45 ps for ``rst``, ``evb_valid``, ``grow_start`` and ``disp_load``, 30 ps for ``evb_first`` and the ``cfg_*`` thresholds, enable and limit, 20 ps for ``evb_data`` and ``cfg_hold``. The tile's sign-off port budgets move with them. This changes the tile from synthesis on, so the tile will take more hold buffers at those inputs.
