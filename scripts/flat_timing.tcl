@@ -12,38 +12,16 @@ proc figure {args} {
   flush $::results
 }
 
-# libraries and netlists
-foreach file $::env(FLAT_LIBERTY) {
-  read_liberty $file
-}
-set_cmd_units -time ps -capacitance fF
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design crd_top
-
-# tiles from their netlist, since a Liberty view would hide their paths; the
-# names hold brackets, so each tile is kept as an object, not a pattern
-foreach cell [get_cells -filter "ref_name == crd_tile" *] {
-  dict set tile_cell [get_full_name $cell] $cell
-}
-if {![info exists tile_cell]} {
-  error "no crd_tile instance at the top"
-}
-set tiles [lsort -dictionary [dict keys $tile_cell]]
-foreach tile $tiles {
-  if {![get_property [dict get $tile_cell $tile] is_hierarchical]} {
-    error "$tile is linked as a leaf cell, not from the tile netlist"
-  }
-}
-figure tiles [llength $tiles]
-
-# parasitics of both levels; the tile's are read once for each copy
+# both levels flat, with parasitics where routed
+source [file join [file dirname [info script]] flat_design.tcl]
 if {$parasitics eq "yes"} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach tile $tiles {
-    read_spef -path $tile $::env(FLAT_TILE_SPEF)
-  }
+  set tile_cell [flat_design $::env(FLAT_LIBERTY) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST) \
+    $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)]
+} else {
+  set tile_cell [flat_design $::env(FLAT_LIBERTY) $::env(FLAT_TILE_NETLIST) $::env(FLAT_TOP_NETLIST) "" ""]
 }
+set tiles [dict keys $tile_cell]
+figure tiles [llength $tiles]
 
 # drivers without parasitics; a driver whose output feeds no load (the clock
 # tree's dummy loads) has no net to annotate and is counted apart

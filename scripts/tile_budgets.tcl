@@ -26,34 +26,12 @@ proc figure {args} {
 figure corner $corner
 figure mode $mode
 
-# libraries and netlists
-foreach file $::env(BUDGET_LIBERTY) {
-  read_liberty $file
-}
-set_cmd_units -time ps -capacitance fF
-read_verilog $::env(BUDGET_TILE_NETLIST)
-read_verilog $::env(BUDGET_TOP_NETLIST)
-link_design crd_top
-
-foreach cell [get_cells -filter "ref_name == crd_tile" *] {
-  dict set tile_cell [get_full_name $cell] $cell
-}
-if {![info exists tile_cell]} {
-  error "no crd_tile instance at the top"
-}
-set tiles [lsort -dictionary [dict keys $tile_cell]]
-foreach tile $tiles {
-  if {![get_property [dict get $tile_cell $tile] is_hierarchical]} {
-    error "$tile is linked as a leaf cell, not from the tile netlist"
-  }
-}
+# both levels flat, with their parasitics
+source [file join [file dirname [info script]] flat_design.tcl]
+set tile_cell [flat_design $::env(BUDGET_LIBERTY) $::env(BUDGET_TILE_NETLIST) $::env(BUDGET_TOP_NETLIST) \
+  $::env(BUDGET_TOP_SPEF) $::env(BUDGET_TILE_SPEF)]
+set tiles [dict keys $tile_cell]
 figure tiles [llength $tiles]
-
-# parasitics of both levels, the tile's once for each copy
-read_spef $::env(BUDGET_TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(BUDGET_TILE_SPEF)
-}
 
 # loaded drivers without parasitics, the clock tree's dummy loads aside
 sta::redirect_string_begin

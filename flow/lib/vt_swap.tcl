@@ -1,3 +1,31 @@
+# the combinational cells of one path take their SLVT twin; each cell's old
+# master is added to the changes, and a cell already there is left
+proc vt_swap_cells {path_end changes} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach pin [[$path_end path] pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set name [$master getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster]} {
+      continue
+    }
+    set twin [$db findMaster $faster]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    dict set changes [$inst getName] $name
+    $inst swapMaster $twin
+  }
+  return $changes
+}
+
 # setup ECO on the routed and extracted database: cells on paths under the
 # setup margin take the SLVT flavour of their own footprint. The flavours share
 # their layout but for the implant layers, so no wire is touched and the
@@ -18,26 +46,7 @@ proc vt_swap_setup {setup_margin hold_floor passes} {
     set slack_max [sta::time_sta_ui [expr {$setup_margin * 1e-12}]]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
         -endpoint_path_count 1 -slack_max $slack_max] {
-      foreach pin [[$path_end path] pins] {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
-          continue
-        }
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master getType] ne "CORE"} {
-          continue
-        }
-        set name [$master getName]
-        if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster]} {
-          continue
-        }
-        set twin [$db findMaster $faster]
-        if {$twin eq "NULL"} {
-          continue
-        }
-        dict set changes [$inst getName] $name
-        $inst swapMaster $twin
-      }
+      set changes [vt_swap_cells $path_end $changes]
     }
     if {[dict size $changes] == 0} {
       break
@@ -64,30 +73,9 @@ proc vt_swap_setup {setup_margin hold_floor passes} {
 # make room for hold buffers at that pin; the names and old masters are
 # returned, so that the caller can take them back
 proc vt_swap_path {pin} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
   set changes {}
   foreach path_end [find_timing_paths -path_delay max -to $pin -group_path_count 1] {
-    foreach path_pin [[$path_end path] pins] {
-      set inst [$block findInst [get_full_name [$path_pin instance]]]
-      if {$inst eq "NULL" || [dict exists $changes [$inst getName]]} {
-        continue
-      }
-      set master [$inst getMaster]
-      if {[$master isSequential] || [$master getType] ne "CORE"} {
-        continue
-      }
-      set name [$master getName]
-      if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster]} {
-        continue
-      }
-      set twin [$db findMaster $faster]
-      if {$twin eq "NULL"} {
-        continue
-      }
-      dict set changes [$inst getName] $name
-      $inst swapMaster $twin
-    }
+    set changes [vt_swap_cells $path_end $changes]
   }
   return $changes
 }
