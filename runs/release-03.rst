@@ -96,3 +96,124 @@ The own checks on top run 22 with release build 6's tile:
 Release build 6 had given the same groups 0.0 to 11.5 ps of margin. The guarantee moves with the top's tree and its hold buffers: against release 1.0's measurement, on which the budgets were set less 5 ps, build 6 and run 22 read up to 15.1 ps less (the group of ``evb_first`` and the thresholds, least 65.0 ps in release 1.0 and 49.9 ps in run 22). Flat timing shows that the chip itself has the hold margin on these paths (at least 15.4 ps), because the top repairs hold at the tile pins against the tile's Liberty views. The shortfall is in the budget between the levels, which the tile's own sign-off takes as given.
 
 Fix (a083f44): where a group's least guarantee over build 6 and run 22, less 15 ps, falls under its budget, the budget is lowered to it, rounded down to 5 ps: 45 ps for ``rst``, ``evb_valid``, ``grow_start`` and ``disp_load``, 30 ps for ``evb_first`` and the ``cfg_*`` thresholds, enable and limit, 20 ps for ``evb_data`` and ``cfg_hold``. The tile's sign-off port budgets move with them. This changes the tile from synthesis on, so the tile will take more hold buffers at those inputs.
+
+Release build 7
+---------------
+
+``make signoff`` ran once from an empty build folder at commit 93d7286, in a clean clone with the locked files beside it. A first start at a6578bb was stopped in the tile's ECO stage, because top run 22 had shown that the open item on slew, still listed at that commit, would fail the top's sign-off. Tools, from the build's first step:
+
+.. code-block:: text
+
+    host       Linux 7.3.0-fc-v793 x86_64, 15 cores, 47 GiB
+    debian     13.6
+    openroad   26Q2
+    yosys      Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)
+    verilator  Verilator 5.046 2026-02-28 rev conda-forge build 0
+    iverilog   Icarus Verilog version 13.0 (stable) (v13_0)
+    klayout    KLayout 0.30.8
+    signoff    signoff 1.6d
+    python3    Python 3.11.7
+
+The tile (tile run 12) repeated release build 6's tile in every figure: the same ECO lines, SIGNOFF PASS with 27 passed and ``lock`` passing, setup +28.3 ps, hold +10.6 ps, 27,451 placed cells, 4,163.3 um2 and 2.79 mW. The top (top run 23) repeated top run 22 in every figure: the same tree and ECO lines, SIGNOFF PASS with 29 passed and ``lock`` passing, setup +49.4 ps, hold +11.5 ps, 13,469 placed cells, 2,012.9 um2 and 67.41 mW, and the same flat timing.
+
+.. list-table:: Release 1.0 (tile run 9, top run 18) and release build 7 (tile run 12, top run 23), from sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release build 7
+   * - Tile hold buffers (``make hold-census``)
+     - 3,415
+     - 501
+   * - Top hold buffers
+     - 3,335
+     - 520
+   * - Tile placed cells
+     - 30,367
+     - 27,451
+   * - Top placed cells
+     - 16,246
+     - 13,469
+   * - Cells of the whole chip
+     - 259,182
+     - 233,077
+   * - Tile cell area
+     - 4,375.97 um2
+     - 4,163.3 um2 (-4.9%)
+   * - Top cell area without macros
+     - 2,211.1 um2
+     - 2,012.9 um2 (-9.0%)
+   * - Tile power at the workload
+     - 2.80 mW
+     - 2.79 mW
+   * - Chip power at the workload (top sign-off)
+     - 67.5 mW
+     - 67.4 mW
+   * - Tile setup at SS, hold at FF
+     - +16.7 ps, +10.8 ps
+     - +28.3 ps, +10.6 ps
+   * - Top setup at SS, hold at FF
+     - +25.2 ps, +11.1 ps
+     - +49.4 ps, +11.5 ps
+   * - Flat setup, hold
+     - +17.4 ps, +11.1 ps
+     - +35.1 ps, +10.5 ps
+   * - Clock insertion, die-wide skew
+     - 527.6 ps, 80.3 ps
+     - 525.7 ps, 58.0 ps
+   * - Port registers' clock spread, tile and top
+     - 14.1 ps, 36.3 ps
+     - 14.7 ps, 24.4 ps
+
+The chip lost 26,105 cells and 1,899.6 um2 of cell area (212.7 um2 in each of eight tiles and 198.2 um2 at the top). Its power at the workload fell by only 0.1 mW, because the buffers that went were mostly on scan links, which toggle little in the workload.
+
+The own checks and simulations of release build 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - PASS: setup +35.1 ps, hold +10.5 ps; every bus and flag path at least +15.4 ps hold (``evb_data``)
+   * - ``tile-budgets``
+     - FAIL: five input groups in each mode under the tile SDC's minimum input delays, by 1.0 to 5.1 ps
+   * - ``clock-check``
+     - PASS: insertion 525.7 ps, skew 58.0 ps
+   * - ``slvt-share``
+     - PASS: tile 0.28% (76 of 27,451), top 0.61% (82 of 13,469)
+   * - ``ir-drop``
+     - PASS: at 1.25x, VDD tile 0.324% (tile 2), top 1.698%, both 2.022%; VSS tile 0.312%, top 1.739%, both 2.051%
+   * - ``hold-census``
+     - ran: 501 in the tile (249 on scan links inside a branch, 45 across, 207 on inputs) and 520 at the top (266, 10, 227 at SRAM inputs, 10 register to register, 7 on ``ev_*``)
+   * - ``netlist-sim``
+     - PASS: 4 of 4, all 34 chains shift (longest 1,398 flops), memory BIST through the TAP flags the injected fault
+   * - ``four-state``, ``views``, ``ir-maps``
+     - PASS
+
+The build ended ``make signoff: 15 steps, 1 failed`` after 11,799 s, with the trial of a083f44 running beside it from its first hour. The drop maps and views of this build are not committed. ``runs/signoff.csv`` now holds its sign-off figures, as ``make signoff`` wrote them.
+
+``tile-budgets`` failed as on top run 22 (the same five groups in both modes, down to -5.1 ps on ``cfg_grow``). Release build 7 is therefore not release 1.1, and ``signoff run --release`` was not run on its databases.
+
+Trial of the lowered tile budgets: tile run 13 and top run 24
+-------------------------------------------------------------
+
+Both levels were built from an empty folder at a083f44 (``make tile-views`` then ``make top-final``, eight threads each, beside release build 7), with no sign-off run. The tile took 495 hold buffers after the tree and 26 after global routing by the resizer's count (447 and 29 in release build 7), and its ECO stage closed in one round:
+
+.. code-block:: text
+
+    eco: routed setup 8.1 ps hold 10.4 ps
+    eco: round 1 put 18 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 1 setup -22.3 ps hold 11.7 ps
+    eco: func setup 24.1 ps hold 11.5 ps
+
+The top's ECO stage also closed in one round:
+
+.. code-block:: text
+
+    eco: routed setup 41.2 ps hold 5.9 ps
+    eco: round 1 put 133 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 1 setup 42.1 ps hold 11.1 ps
+    eco: func setup 43.5 ps hold 11.1 ps
+
+``make tile-budgets`` passed, every one of the 38 input groups at or above its new budget, the least margin 12.4 ps (``cfg_grow``, 42.4 ps against 30). ``make flat-timing`` passed with setup +29.6 ps and hold +11.0 ps (+35.1 ps and +10.5 ps in release build 7). Counted by name and cell in the final netlists, the tile holds 540 hold buffers and the top 508. ``make hold-census`` did not run to the end, since its ``shift`` session needs the sign-off run's Liberty and no sign-off ran: it stopped, as it should, on 4,740 register clock pins that the clock did not reach. Neither level of this trial is signed off.

@@ -186,6 +186,30 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 27,451
      - 4,163.3
      - release-02
+   * - crd_tile
+     - 12
+     - 12
+     - 6_final
+     - +28.3
+     - 0
+     - +10.6
+     -
+     - 0
+     - 27,451
+     - 4,163.3
+     - release-03
+   * - crd_tile
+     - 13
+     - 12
+     - 5_3 ECO
+     - +24.1
+     - 0
+     - +11.5
+     -
+     - 0
+     - -
+     - -
+     - release-03
    * - crd_top
      - 1
      - 16
@@ -451,5 +475,29 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 13,469
      - 60,821
      - release-03
+   * - crd_top
+     - 23
+     - 12
+     - 6_final
+     - +49.4
+     - 0
+     - +11.5
+     -
+     - 0
+     - 13,469
+     - 60,821
+     - release-03
+   * - crd_top
+     - 24
+     - 12
+     - 5_3 ECO
+     - +43.5
+     - 0
+     - +11.1
+     -
+     - 0
+     - -
+     - -
+     - release-03
 
-Tile run 9 and top run 18 (release build 5, release 1.0, on a replaced build machine) are the current release. Tile run 10 and top run 19 are release 1.1's trial, whose rows give the ECO stage's own figures (``func`` setup, extracted hold) and the cell count and area of the flow's final report; tile run 11 and top run 20 are release build 6's, with sign-off's figures (the top's sign-off failed on one net's slew). Top runs 21 and 22 are trials of the top's ECO stage and SRAM clocks on release build 6's tile views: run 21 gives the ECO stage's own figures, and run 22 a sign-off run's (not signed off only because of the then stale open item on slew and its unrecorded figures). Tile run 8 and top run 17 (release build 3) equal tile run 7 and top run 16 in every figure. The top's area counts its 58,808 um2 of SRAMs and tiles. Rows of run 11 before ``6_final`` come from ``make top-figures``, on the flow's constraints and the stage's own parasitics. The pictures are ``crd_tile_routed.png`` (tile run 9), ``crd_top_routed.png`` (top run 12, macros and the M8 and M9 grid), ``crd_top_clock.png`` (top run 12, clock nets on M4 to M7), ``crd_tile_placed.png`` (tile run 5), ``crd_top_placed.png`` (top run 8) and ``crd_top_floorplan.png`` (top run 18: tiles, SRAMs, spine cells and the clock nets on M2 to M7). ``ir_{tile,top,both}_{VDD,VSS}.png`` are the static drop maps of release build 5 at 1.25 times the workload's power, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from ``make ir-drop``'s node voltages; each picture's title gives its worst drop.
+Tile run 9 and top run 18 (release build 5, release 1.0, on a replaced build machine) are the current release. Tile run 10 and top run 19 are release 1.1's trial, whose rows give the ECO stage's own figures (``func`` setup, extracted hold) and the cell count and area of the flow's final report; tile run 11 and top run 20 are release build 6's, with sign-off's figures (the top's sign-off failed on one net's slew). Tile run 12 and top run 23 are release build 7's, at commit 93d7286, with sign-off's figures (both levels signed off; the build failed only ``tile-budgets``). Tile run 13 and top run 24 are the trial of commit a083f44, with the ECO stage's own figures. Top runs 21 and 22 are trials of the top's ECO stage and SRAM clocks on release build 6's tile views: run 21 gives the ECO stage's own figures, and run 22 a sign-off run's (not signed off only because of the then stale open item on slew and its unrecorded figures). Tile run 8 and top run 17 (release build 3) equal tile run 7 and top run 16 in every figure. The top's area counts its 58,808 um2 of SRAMs and tiles. Rows of run 11 before ``6_final`` come from ``make top-figures``, on the flow's constraints and the stage's own parasitics. The pictures are ``crd_tile_routed.png`` (tile run 9), ``crd_top_routed.png`` (top run 12, macros and the M8 and M9 grid), ``crd_top_clock.png`` (top run 12, clock nets on M4 to M7), ``crd_tile_placed.png`` (tile run 5), ``crd_top_placed.png`` (top run 8) and ``crd_top_floorplan.png`` (top run 18: tiles, SRAMs, spine cells and the clock nets on M2 to M7). ``ir_{tile,top,both}_{VDD,VSS}.png`` are the static drop maps of release build 5 at 1.25 times the workload's power, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from ``make ir-drop``'s node voltages; each picture's title gives its worst drop.

@@ -6,7 +6,20 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 This is release 1.0, at commit b2be94c, which `git checkout b2be94c && make signoff` rebuilds. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit b2be94c (release build 5, `runs/release-01.rst`) built both levels to GDS, gave SIGNOFF PASS at `crd_tile` and at `crd_top`, and passed every own check and netlist simulation: `make signoff: 12 steps, 0 failed`, in 8,762 s. `signoff/pending` is empty. The `lock` check reads the locked limits beside the checkout, which a clean clone elsewhere does not have, so it did not apply in that build; `signoff run --release` on build 5's databases, from a checkout with the locked limits beside it, then gave SIGNOFF PASS at both levels with `lock` and `record` passing.
 
-Release 1.1 is in progress on the main branch. It recovers the hold buffers of release 1.0, which the flow's 20 ps hold margin on estimates had put on most scan links (`runs/hold-01-census.rst`), and keeps every sign-off margin. Its changes are a 12 ps margin on estimates, an ECO stage that buffers the endpoints that routing leaves under 10.5 ps and wins setup back by SLVT swaps in `func` at both levels, and tile input budgets from what the top measurably guarantees (`make tile-budgets`). Release build 6 (`runs/release-02.rst`) has signed off the tile: SIGNOFF PASS, setup +28.3 ps, hold +10.6 ps, 501 hold buffers against 3,415, 27,451 placed cells against 30,367, cell area 4,163.3 um2 against 4,375.97 um2 (-4.9%), and 2.79 mW against 2.80 mW. Its top is not signed off. Sign-off read hold +9.8 ps at FF, under the 10 ps margin, because the ECO stage left an endpoint that had no setup slack for a buffer before its SLVT swaps, and it failed `electrical` on one net's slew, 0.3375 ns against 0.32 ns. It carries 1,207 hold buffers against 3,335, over the 1,000 aimed at, 828 of them at SRAM inputs. The next steps are in the record. Until release 1.1 is signed off, the figures below are release 1.0's.
+Release 1.1 is not released yet. It recovers the hold buffers of release 1.0, which the flow's 20 ps hold margin on estimates had put on most scan links (`runs/hold-01-census.rst`), and keeps every sign-off margin. Hold is repaired to 12 ps on estimates, an ECO stage buffers the endpoints that routing leaves under 10.5 ps and wins setup back by SLVT swaps in `func` at both levels, the tile's input budgets come from what the top measurably guarantees (`make tile-budgets`), and each SRAM clock pin has a buffer of its own on its column's tree. Release build 7 (`runs/release-03.rst`), one `make signoff` from an empty build folder at commit 93d7286 with the locked files beside it, gave SIGNOFF PASS at both levels with `lock` passing, and passed every own check and netlist simulation but `tile-budgets` (`make signoff: 15 steps, 1 failed`, in 11,799 s). Five groups of tile inputs got 1.0 to 5.1 ps less than the tile's SDC assumes, because the top's guarantee moves with its tree and its hold buffers. Flat timing holds every path between the levels to the 10 ps hold margin, and those paths have at least 15.4 ps, so the chip meets hold where the budget between the levels does not hold. Against release 1.0, from sign-off:
+
+| Figure | Release 1.0 (build 5, b2be94c) | Release build 7 (93d7286) |
+|---|---|---|
+| Hold buffers, tile and top (`make hold-census`) | 3,415 and 3,335 | 501 and 520 |
+| Placed cells, tile and top | 30,367 and 16,246 | 27,451 and 13,469 |
+| Cell area, tile and top without macros | 4,375.97 and 2,211.1 um2 | 4,163.3 (-4.9%) and 2,012.9 um2 (-9.0%) |
+| Power at the workload, tile and chip | 2.80 and 67.5 mW | 2.79 and 67.4 mW |
+| Setup at SS and hold at FF, tile | +16.7 and +10.8 ps | +28.3 and +10.6 ps |
+| Setup at SS and hold at FF, top | +25.2 and +11.1 ps | +49.4 and +11.5 ps |
+| Flat setup and hold | +17.4 and +11.1 ps | +35.1 and +10.5 ps |
+| Clock insertion and die-wide skew | 527.6 and 80.3 ps | 525.7 and 58.0 ps |
+
+Commit a083f44 lowers the tile's minimum input delays where the guarantee fell short, which changes the tile from synthesis on. Its trial (tile run 13 and top run 24, without sign-off runs) passed `make tile-budgets` with at least 12.4 ps of margin and `make flat-timing` with +29.6 ps of setup and +11.0 ps of hold, and has 540 hold buffers in the tile and 508 at the top. A build from an empty folder at that commit has not been run, so until release 1.1 is signed off, the targets below give release 1.0's figures.
 
 ## Targets
 
@@ -64,7 +77,7 @@ Other targets:
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
-The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine (release build 5). A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
+The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine (release build 5), and 11,799 s in release build 7, which shared the machine with a trial. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
 
 ## Layout
 
