@@ -198,7 +198,7 @@ The build ended ``make signoff: 15 steps, 1 failed`` after 11,799 s, with the tr
 Trial of the lowered tile budgets: tile run 13 and top run 24
 -------------------------------------------------------------
 
-Both levels were built from an empty folder at a083f44 (``make tile-views`` then ``make top-final``, eight threads each, beside release build 7), with no sign-off run. The tile took 495 hold buffers after the tree and 26 after global routing by the resizer's count (447 and 29 in release build 7), and its ECO stage closed in one round:
+Both levels were built from an empty folder at a083f44 (``make tile-views`` then ``make top-final``, eight threads each, beside release build 7). The tile took 495 hold buffers after the tree and 26 after global routing by the resizer's count (447 and 29 in release build 7), and its ECO stage closed in one round:
 
 .. code-block:: text
 
@@ -216,4 +216,6 @@ The top's ECO stage also closed in one round:
     eco: after round 1 setup 42.1 ps hold 11.1 ps
     eco: func setup 43.5 ps hold 11.1 ps
 
-``make tile-budgets`` passed, every one of the 38 input groups at or above its new budget, the least margin 12.4 ps (``cfg_grow``, 42.4 ps against 30). ``make flat-timing`` passed with setup +29.6 ps and hold +11.0 ps (+35.1 ps and +10.5 ps in release build 7). Counted by name and cell in the final netlists, the tile holds 540 hold buffers and the top 508. ``make hold-census`` did not run to the end, since its ``shift`` session needs the sign-off run's Liberty and no sign-off ran: it stopped, as it should, on 4,740 register clock pins that the clock did not reach. Neither level of this trial is signed off.
+``make tile-budgets`` passed, every one of the 38 input groups at or above its new budget, the least margin 12.4 ps (``cfg_grow``, 42.4 ps against 30). ``make flat-timing`` passed with setup +29.6 ps and hold +11.0 ps (+35.1 ps and +10.5 ps in release build 7). Counted by name and cell in the final netlists, the tile holds 540 hold buffers and the top 508. ``make hold-census`` was run before any sign-off run and did not run to the end, since its ``shift`` session needs the sign-off run's Liberty. It stopped, as it should, on 4,740 register clock pins that the clock did not reach.
+
+Sign-off's whole runs were then made on both trial levels from the trial's checkout, without the locked files beside it and without ``--record``. The tile's passed every check but ``record``, which compares with the figures in that checkout's ``runs/signoff.csv`` (release 1.0's): setup +24.6 ps, hold +11.1 ps, 27,490 placed cells, 4,166.1 um2, 2.79 mW, port registers' spread 14.6 ps. The top's was started while the tile's was still running, so ``power``, ``ir`` and ``levels`` found no tile report and stopped with an error. Every other check passed but ``record``: setup +43.4 ps, hold +11.0 ps, 13,443 placed cells, 2,008.9 um2, port registers' spread 25.3 ps. Run again alone with their own ``--out`` once the tile's run had ended, ``power`` and ``ir`` passed (67.40 mW, 1.328% of drop at the workload), and ``levels`` failed only because the tile's report says FAIL, on ``record``. Neither trial level is signed off, since ``record`` and ``lock`` were not judged as a release build judges them.

@@ -19,7 +19,7 @@ Release 1.1 is not released yet. It recovers the hold buffers of release 1.0, wh
 | Flat setup and hold | +17.4 and +11.1 ps | +35.1 and +10.5 ps |
 | Clock insertion and die-wide skew | 527.6 and 80.3 ps | 525.7 and 58.0 ps |
 
-Commit a083f44 lowers the tile's minimum input delays where the guarantee fell short, which changes the tile from synthesis on. Its trial (tile run 13 and top run 24, without sign-off runs) passed `make tile-budgets` with at least 12.4 ps of margin and `make flat-timing` with +29.6 ps of setup and +11.0 ps of hold, and has 540 hold buffers in the tile and 508 at the top. A build from an empty folder at that commit has not been run, so until release 1.1 is signed off, the targets below give release 1.0's figures.
+Commit a083f44 lowers the tile's minimum input delays where the guarantee fell short, which changes the tile from synthesis on. Its trial (tile run 13 and top run 24) passed `make tile-budgets` with at least 12.4 ps of margin and `make flat-timing` with +29.6 ps of setup and +11.0 ps of hold, and has 540 hold buffers in the tile and 508 at the top. Sign-off's runs on the trial passed every check but `record`, which compared with release 1.0's figures (tile setup +24.6 ps and hold +11.1 ps, top +43.4 ps and +11.0 ps). A build from an empty folder at that commit has not been run, so until release 1.1 is signed off, the targets below give release 1.0's figures.
 
 ## Targets
 
