@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Yerington-CRD is delivered as one hardened block, ``crd_top``, which contains eight hardened ``crd_tile`` blocks and eight ``fakeram_256x64`` SRAMs. It sits on the front-end die between the readout link PHY and the die-to-die PHY. This chapter gives what chip integration needs to place, supply, clock, test and time the block. The port behaviour is specified in the interface chapter, and the structure in the specification. Measured figures come from release build 5 (``make signoff`` from an empty build folder at commit b2be94c, record ``runs/release-01.rst``; top run 18 on tile run 9) unless a figure names another run.
+Yerington-CRD is delivered as one hardened block, ``crd_top``, which contains eight hardened ``crd_tile`` blocks and eight ``fakeram_256x64`` SRAMs. It sits on the front-end die between the readout link PHY and the die-to-die PHY. This chapter gives what chip integration needs to place, supply, clock, test and time the block. The port behaviour is specified in the interface chapter, and the structure in the specification. Measured figures come from release build 8, the build of release 1.1 (``make signoff`` from an empty build folder at commit 30cca43, record ``runs/release-03.rst``; top run 25 on tile run 14) unless a figure names another run.
 
 Views
 -----
@@ -33,7 +33,7 @@ Views
      - ``crd_top_func.sdc``, ``crd_top_shift.sdc``
      - ``crd_tile_func.sdc``, ``crd_tile_shift.sdc``
 
-Each Liberty view is written in a session of its own with only that corner's libraries loaded, and without a driving cell on the inputs. The ASAP7 extraction rules have one process corner, so each level's SPEF holds for all three corners. The SRAM has a typical Liberty model only, so every timing figure through an SRAM is an estimate, derated by 10% at the slow corner. ``make signoff`` builds the views as its ``views`` step, which passed in release build 5.
+Each Liberty view is written in a session of its own with only that corner's libraries loaded, and without a driving cell on the inputs. The ASAP7 extraction rules have one process corner, so each level's SPEF holds for all three corners. The SRAM has a typical Liberty model only, so every timing figure through an SRAM is an estimate, derated by 10% at the slow corner. ``make signoff`` builds the views as its ``views`` step, which passed in release build 8.
 
 Placement on the die
 --------------------
@@ -84,7 +84,7 @@ Clock
 
 ``clk`` is the link word clock, 1.0 GHz in mission mode and 100 MHz in scan shift, on one pin. ``tck`` runs at up to 25 MHz and is asynchronous to ``clk``. The clock trunk and the balancing of the top's registers to the tiles' flops are described in the specification's clocking section.
 
-Measured on the routed layout (release build 5):
+Measured on the routed layout of release 1.1 (release build 8, top run 25 on tile run 14):
 
 .. list-table::
    :header-rows: 1
@@ -93,22 +93,22 @@ Measured on the routed layout (release build 5):
      - Value
      - Source
    * - Insertion from the ``clk`` pin, flat, SS, func
-     - top flops 447.3 to 527.6 ps (mean 491.1), tile flops 475.0 to 519.4 ps (means 496.6 to 501.7 by tile), SRAM clock pins 355.8 to 436.9 ps
+     - top flops 457.6 to 524.4 ps (mean 497.9), tile flops 481.1 to 526.6 ps (means 502.4 to 507.5 by tile), SRAM clock pins 424.3 to 449.9 ps
      - ``make clock-check``
    * - Die-wide skew, flat, SS
-     - 80.3 ps
+     - 69.0 ps
      - ``make clock-check``
    * - The top's clock arrival for ``clk``, from which the port budgets count
-     - 459.3 ps at SS, 344.5 ps at TT, 279.7 ps at FF
+     - 465.4 ps at SS, 350.2 ps at TT, 284.1 ps at FF
      - top sign-off (``clock_arrival_clk_func_*``)
    * - Spread of the port registers' clock arrival
-     - 36.3 ps (limit 50 ps)
+     - 25.3 ps (limit 50 ps)
      - top sign-off (``port_skew_ns``)
    * - Insertion inside a tile, from its ``clk`` pin
-     - 267.5 ps at SS, skew 36.1 ps
-     - tile sign-off, tile run 9
+     - 268.4 ps at SS, skew 36.9 ps
+     - tile sign-off, tile run 14
 
-The readout PHY's elastic buffer sees the stream registers clocked about 459 ps (SS) after the ``clk`` pin, and the spread above around that figure.
+The readout PHY's elastic buffer sees the stream registers clocked about 465 ps (SS) after the ``clk`` pin, and the spread above around that figure.
 
 Port timing
 -----------
@@ -132,12 +132,12 @@ Port timing
      - 5 ns in scan shift
      - ``clk`` at 100 MHz
 
-Budgets are taken from the mean clock arrival at the port registers, as the SDC of each mode states. The uncertainty is 30 ps for setup and 8 ps for hold. In release build 5 every port path met its budget within the top's worst slack of +25.2 ps (setup, SS) and +11.1 ps (hold, FF), in both modes; the worst setup path is the input ``ev_valid`` to station 0's ``evb_config`` registers.
+Budgets are taken from the mean clock arrival at the port registers, as the SDC of each mode states. The uncertainty is 30 ps for setup and 8 ps for hold. In release build 8 every port path met its budget within the top's worst slack of +43.4 ps (setup, SS) and +11.0 ps (hold, FF), in both modes; the worst setup path is the input ``ev_data[31]`` to station 0's ``bus_data[28]`` register, and the worst hold path ``ev_data[26]`` to station 0's ``evb_south[6]`` register.
 
 Resets
 ------
 
-``rst_n`` is the link reset, shared with both PHYs, which restart their streams at a packet boundary. It is asserted asynchronously, must stay low for at least 2 ``clk`` cycles, and is released through a two-flop synchronizer. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, and both streams are idle until 8 cycles after ``rst_n`` rises. ``trst_n`` resets the TAP alone and must stay low for at least 1 ``tck`` cycle; five ``tck`` cycles with ``tms`` at 1 do the same. The resets may overlap in any order. The interface chapter gives what each one clears. ``make four-state`` starts the RTL from unknown values and applies the resets at these minimum lengths in three orders; in release build 5 it found all 80 observed signals known after reset.
+``rst_n`` is the link reset, shared with both PHYs, which restart their streams at a packet boundary. It is asserted asynchronously, must stay low for at least 2 ``clk`` cycles, and is released through a two-flop synchronizer. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, and both streams are idle until 8 cycles after ``rst_n`` rises. ``trst_n`` resets the TAP alone and must stay low for at least 1 ``tck`` cycle; five ``tck`` cycles with ``tms`` at 1 do the same. The resets may overlap in any order. The interface chapter gives what each one clears. ``make four-state`` starts the RTL from unknown values and applies the resets at these minimum lengths in three orders; in release build 8 it found all 80 observed signals known after reset.
 
 Test
 ----
@@ -150,14 +150,14 @@ Memory BIST tests all eight SRAMs in parallel with March C-:
 2. Load MBIST_STATUS and capture ``{fail[7:0], done}`` until ``done`` reads 1. The test takes 2,560 ``clk`` cycles and a few of pipeline, after the rounds already taken have left. The ``clk`` function is held in reset with ``ev_ready`` low meanwhile.
 3. A pass reads every fail bit 0. Tile t's SRAM is fail bit t.
 
-On release build 5's final netlists (``make netlist-sim``, zero-delay, SRAMs from the project's behavioural model), a run read ``done`` after 5 polls, held ``ev_ready`` low for 2,569 ``clk`` cycles and ended 3,440 cycles after the start write, with every fail bit 0; with one stuck-at-0 cell put into tile 5's SRAM model, it read fail bit 5 alone.
+On release build 8's final netlists (``make netlist-sim``, zero-delay, SRAMs from the project's behavioural model), a run read ``done`` after 5 polls, held ``ev_ready`` low for 2,569 ``clk`` cycles and ended 3,440 cycles after the start write, with every fail bit 0; with one stuck-at-0 cell put into tile 5's SRAM model, it read fail bit 5 alone.
 
-Scan uses 34 chains: four in each tile t on ``scan_in[4*t+3:4*t]`` and ``scan_out[4*t+3:4*t]``, and two in the top on bits 33 and 32. Chains invert at every flop, because ASAP7 scan flops have only an inverted output. To enter scan, load SCAN_MODE through the TAP, which enables ``scan_en`` and lets ``rst_n`` reach the registers directly. Shift at 100 MHz on ``clk`` with ``scan_en`` high. The tile chains hold 1,247 or 1,246 flops and the top's 1,398 and 1,397; the longest needs 1,398 shifts. ``make netlist-sim`` shifted a pattern through all 34 chains at 10 ns on release build 5's final netlists (zero-delay), and saw no chain shift without SCAN_MODE.
+Scan uses 34 chains: four in each tile t on ``scan_in[4*t+3:4*t]`` and ``scan_out[4*t+3:4*t]``, and two in the top on bits 33 and 32. Chains invert at every flop, because ASAP7 scan flops have only an inverted output. To enter scan, load SCAN_MODE through the TAP, which enables ``scan_en`` and lets ``rst_n`` reach the registers directly. Shift at 100 MHz on ``clk`` with ``scan_en`` high. The tile chains hold 1,247 or 1,246 flops and the top's 1,398 and 1,397; the longest needs 1,398 shifts. ``make netlist-sim`` shifted a pattern through all 34 chains at 10 ns on release build 8's final netlists (zero-delay), and saw no chain shift without SCAN_MODE.
 
 Power
 -----
 
-Sign-off's ``power`` check on release build 5 gives 67.5 mW at TT for the sustained workload's activity, from a simulation without cell delays (glitch power left out). Of that, 61.0 mW is in the macros: the eight tiles at 2.80 mW each from the tile's own run (22.4 mW), and 38.6 mW for the eight SRAMs, which rests only on their typical Liberty model and the 2 mW each that the configuration adds, and is an estimate. The top's own cells take 6.5 mW. ``make ir-drop`` takes 49.4 mW for the whole block on its own basis (each SRAM at 2 mW, the tile at 3.33 mW), and the specification's power section gives the drop figures and the maps.
+Sign-off's ``power`` check on release build 8 gives 67.4 mW at TT for the sustained workload's activity, from a simulation without cell delays (glitch power left out). Of that, 60.9 mW is in the macros: the eight tiles at 2.79 mW each from the tile's own run (22.3 mW), and 38.6 mW for the eight SRAMs, which rests only on their typical Liberty model and the 2 mW each that the configuration adds, and is an estimate. The top's own cells take 6.5 mW. ``make ir-drop`` takes 49.2 mW for the whole block on its own basis (each SRAM at 2 mW, each tile copy at its own power from the workload, 3.317 to 3.329 mW), and the specification's power section gives the drop figures and the maps.
 
 Figures that are estimates
 --------------------------
@@ -167,4 +167,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release build 5, one ``make signoff`` from an empty build folder at commit b2be94c, passed sign-off at both levels and every own check, and ``signoff run --release`` on its databases passed at both levels (``runs/release-01.rst``). On the earlier build machine, with other routed figures, release build 2 had passed at both levels, and release build 3 at the top once its commit's stale pending row was removed. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release 1.1 is release build 8, one ``make signoff`` from an empty build folder at commit 30cca43 with the locked limits beside the checkout. It passed sign-off at both levels and every own check, and ``signoff run --release`` on its databases passed at both levels (``runs/release-03.rst``). Release 1.0 (release build 5, commit b2be94c) had passed sign-off, every own check and the release runs too (``runs/release-01.rst``). Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.

@@ -354,7 +354,7 @@ The top guarantees a minimum delay at each tile input, counted like the tile's o
      - 42.1 (``scan_in``)
      - 0
 
-``make tile-budgets`` measures the guarantee on every build and fails where any input group gets less than the tile's SDC assumes. ``make flat-timing`` holds every path between the levels, flags included, to the 10 ps hold margin at FF. The column balance keeps its aim at the tiles' slowest flop. Aiming the top's registers earlier would take the hold buffers off the buses from the tiles at the top (166 in release 1.0) but shorten every guarantee above, whose buffers would then go into all eight tile copies.
+``make tile-budgets`` measures the guarantee on every build and fails where any input group gets less than the tile's SDC assumes. In release build 8 (release 1.1) every group got at least 12.4 ps more than its minimum input delay, the least being ``cfg_grow`` (42.4 ps against 30 ps). ``make flat-timing`` holds every path between the levels, flags included, to the 10 ps hold margin at FF. The column balance keeps its aim at the tiles' slowest flop. Aiming the top's registers earlier would take the hold buffers off the buses from the tiles at the top (166 in release 1.0) but shorten every guarantee above, whose buffers would then go into all eight tile copies.
 
 ``tck`` is a separate tree from the south edge to the TAP. The memory BIST start crosses from ``tck`` to ``clk`` through a two-flop synchronizer, and done and the fail bits cross back qualified by synchronized done.
 
@@ -449,7 +449,7 @@ The drop figure of ``make ir-drop`` has one basis. Power is the typical corner's
 
 Each tile copy takes the activity of its own instance in the workload (``g_tile[t].u_tile``). The tile is analysed once for each of the eight copies, and its figure on each rail is the drop of the worst copy. The top counts every copy at that copy's own power. The check stops when the workload holds no activity for a copy, when a copy has activity on fewer inputs or flops than the others, or when the copies differ from the tiles that the top places.
 
-On release 1.0's databases (release build 5, commit b2be94c, top run 18 on tile run 9) the copies' power at the workload, typical corner, was:
+On release 1.1's databases (release build 8, commit 30cca43, top run 25 on tile run 14) the copies' power at the workload, typical corner, was:
 
 .. list-table::
    :header-rows: 1
@@ -464,16 +464,16 @@ On release 1.0's databases (release build 5, commit b2be94c, top run 18 on tile 
      - 6
      - 7
    * - Power (mW)
-     - 3.334
-     - 3.336
-     - 3.341
-     - 3.330
-     - 3.332
-     - 3.333
-     - 3.337
+     - 3.323
+     - 3.324
      - 3.329
+     - 3.318
+     - 3.320
+     - 3.321
+     - 3.325
+     - 3.317
 
-Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum, 26.672 mW, equals eight times tile 0's power, so the top's power at the workload stays 49.362 mW with each SRAM at 2 mW. ``make ir-drop`` measured, on this basis:
+Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum is 26.577 mW, and the top's power at the workload on this basis is 49.235 mW with each SRAM at 2 mW. ``make ir-drop`` measured:
 
 .. list-table::
    :header-rows: 1
@@ -483,15 +483,15 @@ Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum, 26.6
      - Top at 1.25x (limit 2.5%)
      - Both, worst of each added (limit 3%)
    * - VDD
-     - 0.326% (tile 2)
+     - 0.324% (tile 2)
      - 1.695%
-     - 2.021%
+     - 2.019%
    * - VSS
-     - 0.317% (tile 2)
-     - 1.738%
-     - 2.055%
+     - 0.312% (tile 2)
+     - 1.736%
+     - 2.048%
 
-Sign-off's ``ir`` check on release build 5 read 0.229% for the tile and 1.329% for the top at the workload, of 0.7 V. ``make ir-maps`` draws each rail of each level from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``). The map of both levels adds each copy's own drop to the drop that the top's analysis gives at that copy, and the tile's map is that of the worst copy. The maps in ``runs/ir_{tile,top,both}_{VDD,VSS}.png`` are the latest release build's. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
+Release 1.0 (release build 5) read 0.326%, 1.695% and 2.021% on VDD and 0.317%, 1.738% and 2.055% on VSS, with tile 2 drawing most there too. Sign-off's ``ir`` check on release build 8 read 0.228% for the tile and 1.328% for the top at the workload, of 0.7 V (0.229% and 1.329% in release build 5). ``make ir-maps`` draws each rail of each level from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``). The map of both levels adds each copy's own drop to the drop that the top's analysis gives at that copy, and the tile's map is that of the worst copy. The maps in ``runs/ir_{tile,top,both}_{VDD,VSS}.png`` are the latest release build's. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
 
 Test
 ----

@@ -219,3 +219,176 @@ The top's ECO stage also closed in one round:
 ``make tile-budgets`` passed, every one of the 38 input groups at or above its new budget, the least margin 12.4 ps (``cfg_grow``, 42.4 ps against 30). ``make flat-timing`` passed with setup +29.6 ps and hold +11.0 ps (+35.1 ps and +10.5 ps in release build 7). Counted by name and cell in the final netlists, the tile holds 540 hold buffers and the top 508. ``make hold-census`` was run before any sign-off run and did not run to the end, since its ``shift`` session needs the sign-off run's Liberty. It stopped, as it should, on 4,740 register clock pins that the clock did not reach.
 
 Sign-off's whole runs were then made on both trial levels from the trial's checkout, without the locked files beside it and without ``--record``. The tile's passed every check but ``record``, which compares with the figures in that checkout's ``runs/signoff.csv`` (release 1.0's): setup +24.6 ps, hold +11.1 ps, 27,490 placed cells, 4,166.1 um2, 2.79 mW, port registers' spread 14.6 ps. The top's was started while the tile's was still running, so ``power``, ``ir`` and ``levels`` found no tile report and stopped with an error. Every other check passed but ``record``: setup +43.4 ps, hold +11.0 ps, 13,443 placed cells, 2,008.9 um2, port registers' spread 25.3 ps. Run again alone with their own ``--out`` once the tile's run had ended, ``power`` and ``ir`` passed (67.40 mW, 1.328% of drop at the workload), and ``levels`` failed only because the tile's report says FAIL, on ``record``. Neither trial level is signed off, since ``record`` and ``lock`` were not judged as a release build judges them.
+
+Release build 8: release 1.1
+----------------------------
+
+``make signoff`` ran once from an empty build folder at commit 30cca43, in a clean clone with the locked files beside it. Against a083f44, the commit changes the RTL, constraints and floorplan in nothing; it adds c2a5e75 (one loader for the flat checks, and one SLVT swap of a path's cells in the ECO, which gave the same figures), records, and an empty ``signoff/pending``. The tools were those of release build 7, from the build's first step. The tile became tile run 14 and the top top run 25.
+
+.. code-block:: text
+
+    22:14:33      1 s  start tile-build: make --no-print-directory tile-views TILE_CORES=8
+    23:33:39   4747 s  end tile-build: PASS
+    00:24:12   7780 s  end top-build: PASS
+    00:24:12   7780 s  end tile-signoff: PASS
+    00:44:01   8969 s  end top-signoff: PASS
+    01:12:06  10654 s  make signoff: 15 steps, 0 failed
+
+Every step passed: tile-build, tile-signoff, top-build, top-signoff, flat-timing, tile-budgets, clock-check, slvt-share, ir-drop, hold-census, netlist-sim, four-state, views and ir-maps. Both ECO stages wrote the same report as in the trial (tile run 13, top run 24), byte for byte, and both sign-off runs gave the trial's figures:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS crd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` was not compared in these runs, because ``make signoff`` runs sign-off with ``--record``, which writes ``runs/signoff.csv``; that file is committed from this build. ``signoff run --release`` then ran on the build's databases from the same checkout, each level with its own ``--out``: the tile's at 4 threads while the top was being built (18 minutes), the top's at 10 threads while the own checks ran (20 minutes). Both passed, ``lock`` and ``record`` among them:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The same release runs had been made on the trial's databases, from a checkout at the same commit with the locked files beside it, before the build's tile was done, with the trial tile's release run standing as the tile report that the top's ``levels`` check reads; both passed there too (28 and 30 passed).
+
+.. list-table:: Release 1.0 (tile run 9, top run 18) and release 1.1 (tile run 14, top run 25), from sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Tile hold buffers (``make hold-census``)
+     - 3,415
+     - 540
+   * - Top hold buffers
+     - 3,335
+     - 508
+   * - Tile placed cells
+     - 30,367
+     - 27,490
+   * - Top placed cells
+     - 16,246
+     - 13,443
+   * - Cells of the whole chip
+     - 259,182
+     - 233,363
+   * - Tile cell area
+     - 4,375.97 um2
+     - 4,166.15 um2 (-4.8%)
+   * - Top cell area without macros
+     - 2,211.06 um2
+     - 2,008.86 um2 (-9.1%)
+   * - Tile power at the workload
+     - 2.799 mW
+     - 2.789 mW
+   * - Chip power at the workload (top sign-off)
+     - 67.51 mW
+     - 67.40 mW
+   * - Tile setup at SS, hold at FF
+     - +16.7 ps, +10.8 ps
+     - +24.6 ps, +11.1 ps
+   * - Top setup at SS, hold at FF
+     - +25.2 ps, +11.1 ps
+     - +43.4 ps, +11.0 ps
+   * - Flat setup, hold
+     - +17.4 ps, +11.1 ps
+     - +29.6 ps, +11.0 ps
+   * - Clock insertion, die-wide skew
+     - 527.6 ps, 80.3 ps
+     - 526.6 ps, 69.0 ps
+   * - Port registers' clock spread, tile and top
+     - 14.1 ps, 36.3 ps
+     - 14.6 ps, 25.3 ps
+
+The chip lost 25,819 cells and 1,880.8 um2 of cell area (209.8 um2 in each of eight tiles and 202.2 um2 at the top). Its power at the workload fell by 0.11 mW (0.010 mW a tile), because the buffers that went were mostly on scan links, which toggle little in the workload. Against release build 7 the tile has 39 more hold buffers, 21 at ``evb_*`` and 27 at ``cfg_*`` inputs, fewer elsewhere, which the lower minimum input delays of a083f44 cost; the top has 12 fewer.
+
+``make hold-census`` on release build 8, with the worst FF hold path of each class, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, class
+     - Buffers
+     - Worst hold (ps)
+     - Worst path
+   * - tile, scan links inside a branch
+     - 246
+     - 15.3
+     - ``u_ingress.event_bank[279]`` to ``event_bank[303]``
+   * - tile, scan links across branches
+     - 45
+     - 14.5
+     - ``g_column[6].column_sum[77]`` to ``g_column[3].column_sum[70]``
+   * - tile, ``evb_*`` inputs
+     - 36
+     - 16.4
+     - ``evb_data[4]`` to ``u_ingress.slice_new[4]``
+   * - tile, ``cfg_*`` inputs
+     - 31
+     - 15.1
+     - ``cfg_seed[5]`` to ``u_ingress.port_config[5]``
+   * - tile, ``hist_old_*`` inputs
+     - 122
+     - 11.3
+     - ``hist_old_data[13]`` to ``u_window.old_data[13]``
+   * - tile, round-control inputs
+     - 1
+     - 19.0
+     - ``grow_stop`` to ``u_growth.stop``
+   * - tile, flag inputs
+     - 44
+     - 11.1
+     - ``flag_w_in[12]`` to ``u_growth.flag_w_out[12]``
+   * - tile, ``scan_in`` and ``scan_en``
+     - 15
+     - 12.8
+     - ``scan_in[2]`` to ``g_column[3].column_sum[92]``
+   * - top, scan links inside a branch
+     - 242
+     - 11.9
+     - ``g_tile[5].u_history_ram.ram_wdata[5]`` to ``ram_wdata[2]``
+   * - top, scan links across branches
+     - 10
+     - 16.8
+     - ``u_ingress.g_status[2].snapshot[24]`` to ``g_status[1].snapshot[51]``
+   * - top, ``ev_*`` inputs
+     - 6
+     - 11.7
+     - ``ev_data[27]`` to station 0's ``evb_south[5]``
+   * - top, SRAM inputs
+     - 235
+     - 13.3
+     - ``g_tile[3].u_history_ram.ram_wdata[0]`` to the SRAM's ``wd_in[0]``
+   * - top, register to register
+     - 15
+     - 14.5
+     - ``u_ingress.round_count[15]`` to ``g_status[0].snapshot[15]``
+
+No buffer sits on the buses from the tiles at the top, on the tiles' outputs or on the top's other inputs.
+
+The own checks and simulations of release build 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``flat-timing``
+     - PASS: setup +29.6 ps, hold +11.0 ps; every bus between the levels at least +204.4 ps setup (``disp_valid``) and +21.8 ps hold (``hist_new_data``); flag paths at least +497.2 ps and +71.0 ps
+   * - ``tile-budgets``
+     - PASS: every one of 38 input groups at or over the tile SDC's minimum input delay, the least margin 12.4 ps (``cfg_grow``, 42.4 ps against 30 ps, in both modes)
+   * - ``clock-check``
+     - PASS: insertion 526.6 ps, skew 69.0 ps
+   * - ``slvt-share``
+     - PASS: tile 0.28% (76 of 27,490), top 0.56% (75 of 13,443)
+   * - ``ir-drop``
+     - PASS: at 1.25x, VDD tile 0.324% (tile 2), top 1.695%, both 2.019%; VSS tile 0.312%, top 1.736%, both 2.048%
+   * - ``hold-census``
+     - ran: 540 in the tile and 508 at the top, as above
+   * - ``netlist-sim``
+     - PASS: 4 of 4; all 34 chains shift (42,691 scan flops, longest 1,398), memory BIST through the TAP passes in 5 polls and flags the injected fault in tile 5's SRAM
+   * - ``four-state``
+     - PASS: 80 signals known after reset in 3 reset orders
+   * - ``views``, ``ir-maps``
+     - PASS
+
+The layout pictures ``crd_tile_routed.png`` and ``crd_top_floorplan.png`` and the drop maps ``ir_*.png`` in this folder are this build's.

@@ -2,51 +2,57 @@
 
 Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front-end die. It watches a 48 by 32 detector lattice, one round every 49 cycles on a 32-bit stream from the readout link PHY, finds bursts by a sliding eight-round window of 3x3 event counts and a region-growing array, and sends every round on to the die-to-die PHY on a 64-bit stream with the burst's detectors erased and flagged. It is built in ASAP7 at 1.0 GHz as eight hardened tiles (`crd_tile`) under a top level (`crd_top`) that holds the spine logic, eight history SRAMs, the TAP and memory BIST.
 
-![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 18)](runs/crd_top_floorplan.png)
+![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, and the clock trunk and taps (top run 25, release 1.1)](runs/crd_top_floorplan.png)
 
-This is release 1.0, at commit b2be94c, which `git checkout b2be94c && make signoff` rebuilds. The RTL and the bump map are frozen. One `make signoff` from a clean checkout with an empty build folder at commit b2be94c (release build 5, `runs/release-01.rst`) built both levels to GDS, gave SIGNOFF PASS at `crd_tile` and at `crd_top`, and passed every own check and netlist simulation: `make signoff: 12 steps, 0 failed`, in 8,762 s. `signoff/pending` is empty. The `lock` check reads the locked limits beside the checkout, which a clean clone elsewhere does not have, so it did not apply in that build; `signoff run --release` on build 5's databases, from a checkout with the locked limits beside it, then gave SIGNOFF PASS at both levels with `lock` and `record` passing.
+This is release 1.1, at commit 30cca43, which `git checkout 30cca43 && make signoff` rebuilds. Release 1.0 stays at commit b2be94c, which `git checkout b2be94c && make signoff` rebuilds (release build 5, `runs/release-01.rst`). The RTL and the bump map are frozen, and are the same in both releases.
 
-Release 1.1 is not released yet. It recovers the hold buffers of release 1.0, which the flow's 20 ps hold margin on estimates had put on most scan links (`runs/hold-01-census.rst`), and keeps every sign-off margin. Hold is repaired to 12 ps on estimates, an ECO stage buffers the endpoints that routing leaves under 10.5 ps and wins setup back by SLVT swaps in `func` at both levels, the tile's input budgets come from what the top measurably guarantees (`make tile-budgets`), and each SRAM clock pin has a buffer of its own on its column's tree. Release build 7 (`runs/release-03.rst`), one `make signoff` from an empty build folder at commit 93d7286 with the locked files beside it, gave SIGNOFF PASS at both levels with `lock` passing, and passed every own check and netlist simulation but `tile-budgets` (`make signoff: 15 steps, 1 failed`, in 11,799 s). Five groups of tile inputs got 1.0 to 5.1 ps less than the tile's SDC assumes, because the top's guarantee moves with its tree and its hold buffers. Flat timing holds every path between the levels to the 10 ps hold margin, and those paths have at least 15.4 ps, so the chip meets hold where the budget between the levels does not hold. Against release 1.0, from sign-off:
+Release 1.1 recovers the hold buffers of release 1.0, which the flow's 20 ps hold margin on estimates had put on most scan links (`runs/hold-01-census.rst`), and keeps every sign-off margin. Hold is repaired to 12 ps on estimates, an ECO stage buffers the endpoints that routing leaves under 10.5 ps and wins setup back by SLVT swaps in `func` at both levels, the tile's minimum input delays come from what the top measurably guarantees (`make tile-budgets`), and each SRAM clock pin has a buffer of its own on its column's tree. One `make signoff` from a clean checkout with an empty build folder at commit 30cca43, with the locked limits beside the checkout (release build 8, `runs/release-03.rst`), built both levels to GDS, gave SIGNOFF PASS at `crd_tile` (27 passed) and at `crd_top` (29 passed) with `lock` passing, and passed every own check and netlist simulation: `make signoff: 15 steps, 0 failed`, in 10,654 s. `signoff/pending` is empty. `signoff run --release` on build 8's databases, from the same checkout and each level with its own `--out`, then gave SIGNOFF PASS at both levels (28 and 30 passed), `lock` and `record` among them. Against release 1.0, from sign-off:
 
-| Figure | Release 1.0 (build 5, b2be94c) | Release build 7 (93d7286) |
+| Figure | Release 1.0 (build 5, b2be94c) | Release 1.1 (build 8, 30cca43) |
 |---|---|---|
-| Hold buffers, tile and top (`make hold-census`) | 3,415 and 3,335 | 501 and 520 |
-| Placed cells, tile and top | 30,367 and 16,246 | 27,451 and 13,469 |
-| Cell area, tile and top without macros | 4,375.97 and 2,211.1 um2 | 4,163.3 (-4.9%) and 2,012.9 um2 (-9.0%) |
-| Power at the workload, tile and chip | 2.80 and 67.5 mW | 2.79 and 67.4 mW |
-| Setup at SS and hold at FF, tile | +16.7 and +10.8 ps | +28.3 and +10.6 ps |
-| Setup at SS and hold at FF, top | +25.2 and +11.1 ps | +49.4 and +11.5 ps |
-| Flat setup and hold | +17.4 and +11.1 ps | +35.1 and +10.5 ps |
-| Clock insertion and die-wide skew | 527.6 and 80.3 ps | 525.7 and 58.0 ps |
+| Hold buffers, tile and top (`make hold-census`) | 3,415 and 3,335 | 540 and 508 |
+| Placed cells, tile and top | 30,367 and 16,246 | 27,490 and 13,443 |
+| Cells of the whole chip (eight tiles and the top) | 259,182 | 233,363 (-25,819) |
+| Cell area, tile and top without macros | 4,375.97 and 2,211.06 um2 | 4,166.15 (-4.8%) and 2,008.86 um2 (-9.1%) |
+| Power at the workload, tile and chip (TT) | 2.799 and 67.51 mW | 2.789 (-0.4%) and 67.40 mW (-0.2%) |
+| Setup at SS and hold at FF, tile | +16.7 and +10.8 ps | +24.6 and +11.1 ps |
+| Setup at SS and hold at FF, top | +25.2 and +11.1 ps | +43.4 and +11.0 ps |
+| Flat setup and hold | +17.4 and +11.1 ps | +29.6 and +11.0 ps |
+| Clock insertion and die-wide skew | 527.6 and 80.3 ps | 526.6 and 69.0 ps |
+| Port registers' clock spread, tile and top | 14.1 and 36.3 ps | 14.6 and 25.3 ps |
 
-Commit a083f44 lowers the tile's minimum input delays where the guarantee fell short, which changes the tile from synthesis on. Its trial (tile run 13 and top run 24) passed `make tile-budgets` with at least 12.4 ps of margin and `make flat-timing` with +29.6 ps of setup and +11.0 ps of hold, and has 540 hold buffers in the tile and 508 at the top. Sign-off's runs on the trial passed every check but `record`, which compared with release 1.0's figures (tile setup +24.6 ps and hold +11.1 ps, top +43.4 ps and +11.0 ps). A build from an empty folder at that commit has not been run, so until release 1.1 is signed off, the targets below give release 1.0's figures.
+The chip has 1,880.8 um2 less cell area (209.8 um2 in each of eight tiles and 202.2 um2 at the top). Its power at the workload fell by only 0.11 mW, because the buffers that went were mostly on scan links, which toggle little in the workload. Both levels hold fewer than 1,000 hold buffers; what remains is classed in `runs/release-03.rst`: in the tile, 291 on scan links, 190 on inputs from the top's spine, 15 on the scan inputs and 44 on the flag inputs; at the top, 252 on scan links, 235 at the SRAMs' inputs (whose Liberty view asks 50 ps of hold at every input), 15 between registers and 6 on `ev_*`.
+
+Release build 7 (commit 93d7286) signed off both levels with 501 and 520 hold buffers but failed `tile-budgets`, because five groups of tile inputs got up to 5.1 ps less than the tile's SDC assumed. Commit a083f44 lowered those minimum input delays to what the top measurably guarantees, less a 15 ps allowance; that put 48 more hold buffers at the tile's `evb_*` and `cfg_*` inputs (39 more in all), and `make tile-budgets` now passes with at least 12.4 ps to spare.
 
 ## Targets
 
-Figures are from release build 5 (commit b2be94c, tile run 9 and top run 18). Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
+Figures are from release build 8 (commit 30cca43, tile run 14 and top run 25), the build of release 1.1. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Tile size | 25,000 instances | 27,293 synthesized; 30,367 placed, 3,370 of them hold buffers, at COLS = 12 | tile run 9 | nearest that COLS 12 to 20 allows |
-| Top size | 14,000 instances | 11,708 synthesized; 16,246 placed, 3,138 of them hold buffers | top run 18 | synthesized size met; hold buffers take the placed count over |
+| Tile size | 25,000 instances | 27,293 synthesized; 27,490 placed, 540 of them hold buffers, at COLS = 12 | tile run 14 | nearest that COLS 12 to 20 allows |
+| Top size | 14,000 instances | 11,708 synthesized; 13,443 placed, 508 of them hold buffers | top run 25 | met |
+| Hold buffers | at most 1,000 a level | tile 540, top 508 | `make hold-census` | met |
 | Throughput, cycles per word | at most 1.0 | 49 / 49 = 1.0 | sign-off `bench`, both levels | met on RTL and netlist |
 | Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
-| Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +402.5 ps setup and +107.8 ps hold, flat | bench workload, `make flat-timing` | met |
-| Tile timing, func and shift, SS and FF | all slack met | setup +16.7 ps, hold +10.8 ps | tile sign-off, run 9 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +25.2 ps, hold +11.1 ps | top sign-off, run 18 | met |
-| Flat timing across both levels | all slack met | setup +17.4 ps, hold +11.1 ps; every bus between the levels at least +192.3 ps setup and +25.6 ps hold | `make flat-timing` | met |
-| Clock insertion, pin to any flop, flat | at most 595 ps | 527.6 ps | `make clock-check` | met |
-| Die-wide skew, flat | at most 100 ps | 80.3 ps | `make clock-check` | met |
-| Port registers' clock spread | at most 50 ps | top 36.3 ps, tile 14.1 ps | sign-off `port_skew_ns` | met |
-| Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.324/0.315%, top 1.695/1.738%, both 2.019/2.053% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.229%, top 1.329% of 0.7 V | `make ir-drop`, drop maps `runs/ir_*.png`; sign-off `ir` | met |
-| SLVT share | at most 25% of cells a level | tile 0.25% (75 cells), top 0.42% (68 cells) | `make slvt-share` | met |
+| Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +497.2 ps setup and +71.0 ps hold, flat | bench workload, `make flat-timing` | met |
+| Tile timing, func and shift, SS and FF | all slack met | setup +24.6 ps, hold +11.1 ps | tile sign-off, run 14 | met |
+| Top timing, func and shift, SS and FF | all slack met | setup +43.4 ps, hold +11.0 ps | top sign-off, run 25 | met |
+| Flat timing across both levels | setup and hold at least 10 ps | setup +29.6 ps, hold +11.0 ps; every bus between the levels at least +204.4 ps setup and +21.8 ps hold | `make flat-timing` | met |
+| Tile input budgets | the top guarantees each tile input group at least the tile SDC's minimum input delay, flat at FF | every one of 38 groups, at least 12.4 ps over (`cfg_grow`, 42.4 ps against 30 ps) | `make tile-budgets` | met |
+| Clock insertion, pin to any flop, flat | at most 595 ps | 526.6 ps | `make clock-check` | met |
+| Die-wide skew, flat | at most 100 ps | 69.0 ps | `make clock-check` | met |
+| Port registers' clock spread | at most 50 ps | top 25.3 ps, tile 14.6 ps | sign-off `port_skew_ns` | met |
+| Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.324/0.312%, top 1.695/1.736%, both 2.019/2.048% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.228%, top 1.328% of 0.7 V | `make ir-drop`, drop maps `runs/ir_*.png`; sign-off `ir` | met |
+| SLVT share | at most 25% of cells a level | tile 0.28% (76 cells), top 0.56% (75 cells) | `make slvt-share` | met |
 | Die size | tile at most 6,648.8 um2, top at most 93,344.7 um2 | 6,648.8 and 93,344.6 um2 | sign-off `goals` | met |
 | DRC and LVS | clean | 0 violations, LVS pass at both levels | sign-off `drc`, `lvs` | met |
 | Scan chain length | at most 2,000 flops | tile chains 1,247 or 1,246, top 1,398 and 1,397; all 34 shift on the netlist | `make netlist-sim` | met |
 | Memory BIST through the TAP | passing on the final netlist | passes in 5 polls, and flags an injected SRAM fault | `make netlist-sim` | met |
-| Power at the workload | none set | 67.5 mW at TT (tiles and SRAMs 61.0 mW; the SRAMs' share is an estimate) | top sign-off `power` | recorded |
+| Power at the workload | none set | 67.4 mW at TT (tiles and SRAMs 60.9 mW; the SRAMs' share is an estimate) | top sign-off `power` | recorded |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.7% and 97.4% | sign-off `coverage` | met |
-| Mutants | 26 of 30 and 14 of 20 caught | tile 93.3%, top 90.0% (control 95.0%) | sign-off `mutants` | met |
+| Mutants | 85% of all and 70% of control mutants caught | tile 93.3% (control 100%), top 90.0% (control 95.0%) | sign-off `mutants` | met |
 
 The mutants that survive are argued equivalent in the specification (Test, Mutant survivors). The netlist simulations are zero-delay.
 
@@ -77,7 +83,7 @@ Other targets:
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
-The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine (release build 5), and 11,799 s in release build 7, which shared the machine with a trial. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
+The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, and 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
 
 ## Layout
 
