@@ -25,6 +25,8 @@ The chip has 1,880.8 um2 less cell area (209.8 um2 in each of eight tiles and 20
 
 Release build 7 (commit 93d7286) signed off both levels with 501 and 520 hold buffers but failed `tile-budgets`, because five groups of tile inputs got up to 5.1 ps less than the tile's SDC assumed. Commit a083f44 lowered those minimum input delays to what the top measurably guarantees, less a 15 ps allowance; that put 48 more hold buffers at the tile's `evb_*` and `cfg_*` inputs (39 more in all), and `make tile-budgets` now passes with at least 12.4 ps to spare.
 
+Closed in release 1.1, besides the hold buffers: the top's drop analysis takes each tile copy's own activity from the workload (tile 2 draws most); flat timing takes its port reference from the top's own registers, as the top's sign-off does, which was the 7.8 ps by which it had read the worst setup path below sign-off (`runs/release-02.rst`); each release build records the machine and tool versions first; and the ECO stage repairs hold and setup to their margins on its own extraction of the routed block, whatever the routed figure was. Open: nothing in `signoff/pending`. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck; antenna rules, which the kit does not have; the netlist simulations with delays.
+
 ## Targets
 
 Figures are from release build 8 (commit 30cca43, tile run 14 and top run 25), the build of release 1.1. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
