@@ -36,7 +36,7 @@ TILE_HOOKS_1 = $(TILE_CONFIG) flow/crd_tile/crd_tile.sdc rtl/pkg/crd_pkg.sv \
   $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 TILE_HOOKS_2_1_floorplan = $(TILE_CONFIG) flow/crd_tile/setup.tcl flow/crd_tile/floorplan.tcl \
   flow/crd_tile/pins.tcl flow/crd_tile/scan_swap.tcl flow/lib/scan.tcl flow/lib/report.tcl
-TILE_HOOKS_3_1_place_gp_skip_io = flow/crd_tile/scan_stitch.tcl flow/lib/scan.tcl
+TILE_HOOKS_3_1_place_gp_skip_io = flow/crd_tile/scan_stitch.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 TILE_HOOKS_3_4_place_resized = flow/crd_tile/place.tcl
 TILE_HOOKS_4_1_cts = flow/crd_tile/clock.tcl
 TILE_HOOKS_5_3_fillcell = flow/crd_tile/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/vt_swap.tcl
@@ -142,10 +142,17 @@ TILE_FLOORPLAN_CHECK = $(OPENROAD) -python -no_splash -exit scripts/check_floorp
 tile-floorplan-check:
 	$(TILE_FLOORPLAN_CHECK) --settings $(TILE_CONFIG)
 
-# the check must be seen to fail on a settings file that misses the targets
+# the check must be seen to fail on a settings file that misses the targets, and
+# on each kind of damage to a spare group
+SPARE_DAMAGES = move retype connect remove unclock
 tile-floorplan-check-fails:
 	status=0; $(TILE_FLOORPLAN_CHECK) --settings tests/cases/bad_floorplan_settings.mk || status=$$?; \
 	  test $$status -eq 1
+	for damage in $(SPARE_DAMAGES); do \
+	  status=0; $(TILE_FLOORPLAN_CHECK) --settings $(TILE_CONFIG) --damage $$damage > $(TILE_DIR)/spare_damage.log 2>&1 || status=$$?; \
+	  grep -E '^(damaged|MISS: spare)' $(TILE_DIR)/spare_damage.log; \
+	  test $$status -eq 1 || { echo "the check passed a spare group after $$damage"; exit 1; }; \
+	done
 
 ci-tile-early: tile-place
 	$(SIGNOFF) run $(TILE_SIGNOFF) --early $(TILE_PLACED) --out $(TILE_DIR)/early -j $(TILE_CORES)
@@ -192,6 +199,35 @@ IR_ACTIVITY ?= $(LEVEL_DIR)/workload/workload.saif
 LEVEL_ENV = LEVEL_DIR=$(LEVEL_DIR) LIMITS=$(LEVEL_LIMITS) NO_PARASITICS=$(NO_PARASITICS) FLOW_HOME=$(FLOW_HOME) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) \
   TOP_ODB=$(IR_TOP_ODB) TILE_ODB=$(IR_TILE_ODB) IR_ACTIVITY=$(IR_ACTIVITY) OPENROAD=$(OPENROAD)
+
+# the floorplan and scan check, spare groups included, on both final databases
+.PHONY: floorplan-final
+floorplan-final:
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level tile --odb $(TILE_RESULTS)/6_final.odb \
+	  --synth-report $(TILE_REPORTS)/synth_stat.txt --settings $(TILE_CONFIG)
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --level top --odb $(TOP_RESULTS)/6_final.odb \
+	  --synth-report $(TOP_WORK)/reports/asap7/crd_top/base/synth_stat.txt --settings $(TOP_CONFIG)
+	@echo "PASS floorplan-final"
+
+# each level's power at the workload by group of cells, from its sign-off run
+POWER_GROUPS_DIR ?= build/power_groups
+.PHONY: power-groups power-groups-fails
+power-groups:
+	@mkdir -p $(POWER_GROUPS_DIR)
+	python3 scripts/power_groups.py --level crd_tile --instances $(TILE_FINAL_DIR)/power/instances.tsv \
+	  --report $(TILE_FINAL_DIR)/report.json | tee $(POWER_GROUPS_DIR)/crd_tile.txt
+	python3 scripts/power_groups.py --level crd_top --instances $(TOP_FINAL_DIR)/power/instances.tsv \
+	  --report $(TOP_FINAL_DIR)/report.json | tee $(POWER_GROUPS_DIR)/crd_top.txt
+	@echo "PASS power-groups"
+
+power-groups-fails:
+	@status=0; python3 scripts/power_groups.py --level case --instances tests/cases/power_groups.tsv \
+	  --report tests/cases/power_groups_bad.json || status=$$?; \
+	  test $$status -eq 1 || { echo "power-groups passed groups that miss sign-off's total (status $$status)"; exit 1; }
+	@status=0; python3 scripts/power_groups.py --level case --instances tests/cases/no_such_file.tsv \
+	  --report tests/cases/power_groups_good.json || status=$$?; \
+	  test $$status -eq 2 || { echo "power-groups ran without its table (status $$status)"; exit 1; }
+	@echo "power-groups fails on its bad inputs"
 
 .PHONY: flat-timing clock-check slvt-share ir-drop own-checks-fails
 

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 
@@ -294,6 +295,255 @@ def check_chains(check, block, settings, args):
     if len(on_chain) != scan_count:
         check.miss(f"{scan_count - len(on_chain)} scan flops are on no chain")
 
+# a spare group's cells by name, with the gate type of each; the flops take the
+# chains' own scan flop and every cell but the flops the logic's flavour
+SPARE_GATES = {
+    "nand2_0": "NAND2x1", "nand2_1": "NAND2x1", "nor2_0": "NOR2x1", "nor2_1": "NOR2x1",
+    "inv_0": "INVx1", "inv_1": "INVx1", "inv_2": "INVx1", "aoi22": "AOI22x1",
+    "oai22": "OAI22x1", "xnor2": "XNOR2x2", "buf_0": "BUFx2", "buf_1": "BUFx2",
+    "tie": "TIELOx1",
+}
+SPARE_FLOPS = ("flop_0", "flop_1")
+SPARE_SHARE_PCT = 1.0
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+
+def spare_parts(name):
+    found = re.fullmatch(r"spare_([a-z]+\d+(?:c\d+)?)_([a-z0-9_]+)", name)
+    return (found.group(1), found.group(2)) if found else (None, None)
+
+
+def flavour_of(master):
+    found = re.search(r"_ASAP7_75t_([A-Z]+)$", master.getName())
+    return found.group(1) if found else None
+
+
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def root_of(net, roots):
+    """The net above a chain of buffers and inverters, or a clock gate's output."""
+    path = []
+    while True:
+        if net.getId() in roots:
+            root = roots[net.getId()]
+            break
+        path.append(net.getId())
+        driver = driver_of(net)
+        if driver is None:
+            root = net.getName()
+            break
+        master = driver.getInst().getMaster()
+        if not re.match(r"(BUF|HB|INV)", master.getName()):
+            root = f"{driver.getInst().getName()}/{driver.getMTerm().getName()}"
+            break
+        source = next((iterm.getNet() for iterm in driver.getInst().getITerms()
+                       if iterm.isInputSignal() and iterm.getNet() is not None), None)
+        if source is None or len(path) > 100:
+            root = net.getName()
+            break
+        net = source
+    for net_id in path:
+        roots[net_id] = root
+    return root
+
+
+def check_spares(check, block, level, settings, args):
+    dbu = block.getDbUnitsPerMicron()
+    reach = float(required(settings, "SPARE_REACH", args.settings))
+    cells = [inst for inst in block.getInsts()
+             if inst.getMaster().getType().startswith("CORE")
+             and not inst.getMaster().getName().startswith(PHYSICAL_ONLY)]
+    spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+    logic = [inst for inst in cells if not inst.getName().startswith("spare_")]
+
+    # the types that a spare must have
+    flavours = {}
+    for inst in logic:
+        if not inst.getMaster().isSequential():
+            flavour = flavour_of(inst.getMaster())
+            flavours[flavour] = flavours.get(flavour, 0) + 1
+    flavour = max(flavours, key=flavours.get)
+    flops = {}
+    for inst in logic:
+        if is_scan_flop(inst.getMaster()):
+            flops[inst.getMaster().getName()] = flops.get(inst.getMaster().getName(), 0) + 1
+    if not flops:
+        raise LookupError("no scan flop outside the spares")
+    flop_master = max(flops, key=flops.get)
+    expected = {cell: f"{base}_ASAP7_75t_{flavour}" for cell, base in SPARE_GATES.items()}
+    expected.update({cell: flop_master for cell in SPARE_FLOPS})
+
+    groups = {}
+    for inst in spares:
+        label, cell = spare_parts(inst.getName())
+        if label is None or cell not in expected:
+            check.miss(f"{inst.getName()} is no cell of a spare group")
+            continue
+        groups.setdefault(label, {})[cell] = inst
+    planned = odb.dbIntProperty.find(block, "spare_groups")
+    if planned is None:
+        raise LookupError("the database records no count of spare groups")
+    if len(groups) != planned.getValue():
+        check.miss(f"{len(groups)} spare groups, {planned.getValue()} were placed")
+
+    # each group complete, of the right types, where it was placed, kept
+    complete = []
+    roots = {}
+    chain_enable = {root_of(inst.findITerm("SE").getNet(), roots)
+                    for inst in logic if is_scan_flop(inst.getMaster()) and inst.findITerm("SE").getNet() is not None}
+    for label, members in sorted(groups.items()):
+        faults = []
+        for cell, master in expected.items():
+            inst = members.get(cell)
+            if inst is None:
+                faults.append(f"has no {cell}")
+                continue
+            if inst.getMaster().getName() != master:
+                faults.append(f"{cell} is {inst.getMaster().getName()}, not {master}")
+            place_x = odb.dbIntProperty.find(inst, "spare_x")
+            place_y = odb.dbIntProperty.find(inst, "spare_y")
+            if place_x is None or place_y is None:
+                faults.append(f"{cell} has no recorded place")
+            elif tuple(inst.getLocation()) != (place_x.getValue(), place_y.getValue()) or not inst.isFixed():
+                faults.append(f"{cell} moved from {um(place_x.getValue(), dbu):.3f} {um(place_y.getValue(), dbu):.3f}"
+                              f" to {um(inst.getLocation()[0], dbu):.3f} {um(inst.getLocation()[1], dbu):.3f}"
+                              f" ({inst.getPlacementStatus()})")
+            if cell not in SPARE_FLOPS and not inst.isDoNotTouch():
+                faults.append(f"{cell} is not dont_touch")
+        if len(faults) == 0:
+            faults += spare_connections(label, members, roots, chain_enable)
+        for fault in faults[:5]:
+            check.miss(f"spare group {label} {fault}")
+        if not faults:
+            complete.append(label)
+    check.note(f"{len(complete)} of {len(groups)} spare groups complete, in place and connected "
+               f"({flavour} gates, {flop_master} flops)")
+
+    # distance from each cell to the nearest complete group
+    boxes = []
+    for label in complete:
+        members = groups[label].values()
+        boxes.append((min(inst.getBBox().xMin() for inst in members), min(inst.getBBox().yMin() for inst in members),
+                      max(inst.getBBox().xMax() for inst in members), max(inst.getBBox().yMax() for inst in members)))
+    held = held_region(block, level)
+    worst = 0.0
+    worst_name = ""
+    far = 0
+    free_worst = 0.0
+    for inst in logic:
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) / 2
+        y = (box.yMin() + box.yMax()) / 2
+        distance = min((math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1)) for x0, y0, x1, y1 in boxes),
+                       default=math.inf) / dbu
+        if not held(x, y):
+            free_worst = max(free_worst, distance)
+            continue
+        if distance > worst:
+            worst, worst_name = distance, inst.getName()
+        if distance > reach:
+            far += 1
+    if far:
+        check.miss(f"{far} cells lie farther than {reach:g} um from a complete spare group, "
+                   f"worst {worst_name} at {worst:.1f} um")
+    else:
+        check.note(f"every held cell within {reach:g} um of a spare group, worst {worst:.1f} um")
+    if level == "top":
+        check.note(f"cells of the north strip and the channels, not held, lie at most {free_worst:.1f} um from a group")
+
+    spare_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in spares)
+    total_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells)
+    share = 100.0 * spare_area / total_area if total_area else 0.0
+    if share < SPARE_SHARE_PCT:
+        check.miss(f"spare cells are {share:.2f}% of the standard-cell area, under {SPARE_SHARE_PCT:g}%")
+    else:
+        check.note(f"{len(spares)} spare cells, {spare_area / dbu / dbu:.2f} um2, "
+                   f"{share:.2f}% of {total_area / dbu / dbu:.2f} um2 of standard cells")
+
+
+def spare_connections(label, members, roots, chain_enable):
+    """Faults of a group whose cells connect to anything but the group's tie,
+    the ungated clock, the chains and the supplies."""
+    faults = []
+    tie = members["tie"]
+    low = tie.findITerm("L").getNet()
+    if low is None:
+        return ["tie drives nothing"]
+    group = {inst.getId() for inst in members.values()}
+    if low.getBTerms() or any(iterm.getInst().getId() not in group for iterm in low.getITerms()):
+        faults.append(f"tie net {low.getName()} reaches beyond the group")
+    for cell, inst in members.items():
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            pin = iterm.getMTerm().getName()
+            kind = iterm.getSigType()
+            if kind in ("POWER", "GROUND"):
+                if net is None or net.getSigType() != kind:
+                    faults.append(f"{cell}/{pin} has no supply")
+                continue
+            if cell == "tie":
+                continue
+            if cell in SPARE_FLOPS:
+                if pin == "D" and net != low:
+                    faults.append(f"{cell}/D is not on the tie")
+                elif pin == "CLK" and (net is None or not clock_is_ungated(net, roots)):
+                    faults.append(f"{cell}/CLK is not on an ungated branch of clk")
+                elif pin == "SE" and (net is None or root_of(net, roots) not in chain_enable):
+                    faults.append(f"{cell}/SE is not on the chains' enable")
+                elif pin == "SI" and (net is None or not feeds_chain_input(net)):
+                    faults.append(f"{cell}/SI is not on a chain link")
+                elif pin == "QN" and (net is None or not loads_chain_only(net)):
+                    faults.append(f"{cell}/QN drives more than its chain")
+                continue
+            if iterm.isInputSignal() and net != low:
+                faults.append(f"{cell}/{pin} is not on the tie")
+            if iterm.isOutputSignal() and net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                faults.append(f"{cell}/{pin} drives {net.getName()}")
+    return faults
+
+
+def clock_is_ungated(net, roots):
+    root = root_of(net, roots)
+    return root == "clk"
+
+
+def feeds_chain_input(net):
+    driver = driver_of(net)
+    if driver is None:
+        return any(bterm.getName().startswith("scan_in") for bterm in net.getBTerms())
+    master = driver.getInst().getMaster()
+    return is_scan_flop(master) or is_buffer(master)
+
+
+def loads_chain_only(net):
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        if not ((is_scan_flop(master) and iterm.getMTerm().getName() == "SI") or is_buffer(master)):
+            return False
+    return all(bterm.getName().startswith("scan_out") for bterm in net.getBTerms())
+
+
+def held_region(block, level):
+    """Where cells are held to the reach: the whole tile; at the top the spine
+    and the west, east and south strips, not the north strip or the channels."""
+    if level == "tile":
+        return lambda x, y: True
+    tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "crd_tile"]
+    west = min(box.xMin() for box in tiles)
+    east = max(box.xMax() for box in tiles)
+    south = min(box.yMin() for box in tiles)
+    north = max(box.yMax() for box in tiles)
+    spine_low = min(box.yMax() for box in tiles)
+    spine_high = max(box.yMin() for box in tiles)
+    return lambda x, y: x < west or x > east or y < south or spine_low <= y <= spine_high and y <= north
+
 
 def check_layers(check, block, level, settings, args):
     expected = ROUTING_LAYER[level]
@@ -324,12 +574,54 @@ def check_layers(check, block, level, settings, args):
         check.note(f"supply pins on {supply}")
 
 
+def damage(block, kind):
+    """One fault in the first spare group, made in memory only."""
+    if kind == "none":
+        return
+    spares = sorted((inst for inst in block.getInsts() if inst.getName().startswith("spare_")),
+                    key=lambda inst: inst.getName())
+    if not spares:
+        raise LookupError("no spare cell to damage")
+    label = spare_parts(spares[0].getName())[0]
+    members = {spare_parts(inst.getName())[1]: inst for inst in spares if spare_parts(inst.getName())[0] == label}
+    gate = members["nand2_0"]
+    # the database refuses changes to fixed and dont_touch cells
+    low = members["tie"].findITerm("L").getNet()
+    low.setDoNotTouch(False)
+    for inst in members.values():
+        inst.setPlacementStatus("PLACED")
+        inst.setDoNotTouch(False)
+    if kind == "move":
+        x, y = gate.getLocation()
+        gate.setLocation(x + 2 * gate.getMaster().getWidth(), y)
+    elif kind == "retype":
+        gate.swapMaster(block.getDb().findMaster(re.sub(r"_[A-Z]+$", "_SL", gate.getMaster().getName())))
+    elif kind == "connect":
+        net = odb.dbNet.create(block, "spare_damage")
+        next(iterm for iterm in gate.getITerms() if iterm.isOutputSignal()).connect(net)
+        load = next(inst for inst in block.getInsts()
+                    if inst.getMaster().getName().startswith("INVx") and not inst.getName().startswith("spare_"))
+        load.findITerm("A").connect(net)
+    elif kind == "remove":
+        odb.dbInst.destroy(members["xnor2"])
+    elif kind == "unclock":
+        members["flop_0"].findITerm("CLK").disconnect()
+    for cell, inst in members.items():
+        if kind != "remove" or cell != "xnor2":
+            inst.setPlacementStatus("FIRM")
+            inst.setDoNotTouch(cell not in SPARE_FLOPS)
+    low.setDoNotTouch(True)
+    print(f"damaged spare group {label}: {kind}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=["tile", "top"], required=True)
     parser.add_argument("--settings", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--odb", required=True, help="placed database")
     parser.add_argument("--synth-report", help="yosys stat report of the synthesized level")
+    parser.add_argument("--damage", choices=["none", "move", "retype", "connect", "remove", "unclock"], default="none",
+                        help="damage one spare group before its check, to see the check fail")
     args = parser.parse_args()
     if args.level == "tile" and not args.synth_report:
         parser.error("the tile needs --synth-report for its utilization")
@@ -347,6 +639,8 @@ def main():
         check_macros(check, block, args.level)
         check_chains(check, block, settings, args)
         check_layers(check, block, args.level, settings, args)
+        damage(block, args.damage)
+        check_spares(check, block, args.level, settings, args)
     except (OSError, LookupError) as error:
         print(f"FLOORPLAN CHECK CANNOT RUN: {error}")
         sys.exit(2)

@@ -35,6 +35,7 @@ top_job=$!
 step four_state make four-state
 step four_state_fails make four-state-fails
 step tile_budgets_fails make tile-budgets-fails
+step power_groups_fails make power-groups-fails
 step tile_place_and_checks make ci-tile TILE_CORES=4
 step tile_early make ci-tile-early TILE_CORES=4
 step tile_views make tile-abstract TILE_CORES=4

@@ -79,7 +79,7 @@ fi
 
 # own checks on both routed levels, with sign-off's parasitics where its runs
 # wrote them
-for check in flat-timing tile-budgets clock-check slvt-share ir-drop; do
+for check in floorplan-final flat-timing tile-budgets clock-check slvt-share ir-drop power-groups; do
   if [[ ${verdicts[top-build]} == PASS ]]; then
     step $check '^PASS' $make_command --no-print-directory $check
   else

@@ -40,6 +40,11 @@ export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 2000
 export PLACE_DENSITY_LB_ADDON = 0.10
+# spare groups on a 5 by 5 grid, each within SPARE_SNAP um of its grid point,
+# every cell within SPARE_REACH um of a group
+export SPARE_GRID = 5
+export SPARE_SNAP = 3.0
+export SPARE_REACH = 12.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place.tcl
 

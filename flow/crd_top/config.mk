@@ -63,6 +63,13 @@ export SCAN_CHAINS = 2
 export SCAN_CHAIN_LIMIT = 2000
 export SCAN_FIRST_CHAIN = 32
 export SCAN_UNSCANNED = u_tap.* u_reset_sync.* u_ingress.ev_ready*
+# spare groups on a grid of SPARE_PITCH um along the spine and the strips,
+# each within SPARE_SNAP um of its point, every cell within SPARE_REACH um of one
+export SPARE_PITCH = 20.0
+export SPARE_SPINE_OFFSET = 14.5
+export SPARE_CENTRE_OFFSET = 6.0
+export SPARE_SNAP = 10.0
+export SPARE_REACH = 20.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl

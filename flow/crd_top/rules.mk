@@ -29,7 +29,7 @@ TOP_HOOKS_2_1_floorplan = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BUMPS) flow/crd_top/set
   flow/crd_top/floorplan.tcl flow/crd_top/pins.tcl flow/crd_top/scan_swap.tcl flow/lib/scan.tcl
 TOP_HOOKS_2_2_floorplan_macro = flow/crd_top/macro_place.tcl
 TOP_HOOKS_2_4_floorplan_pdn = flow/crd_top/pdn.tcl flow/crd_top/bump_pins.tcl
-TOP_HOOKS_3_1_place_gp_skip_io = flow/crd_top/scan_stitch.tcl flow/lib/scan.tcl
+TOP_HOOKS_3_1_place_gp_skip_io = flow/crd_top/scan_stitch.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/crd_top/setup.tcl
 TOP_HOOKS_3_4_place_resized = flow/crd_top/port_buffers.tcl
 TOP_HOOKS_3_5_place_dp = flow/crd_top/place.tcl
 TOP_HOOKS_4_1_cts = flow/crd_top/clock_trunk.tcl flow/crd_top/clock.tcl

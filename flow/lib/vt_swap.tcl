@@ -9,7 +9,7 @@ proc vt_swap_cells {path_end changes} {
       continue
     }
     set master [$inst getMaster]
-    if {[$master isSequential] || [$master getType] ne "CORE"} {
+    if {[$master isSequential] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
       continue
     }
     set name [$master getName]
@@ -119,6 +119,10 @@ proc vt_swap_slew {} {
   set swapped 0
   foreach inst $drivers {
     set name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+      puts "eco: slew at spare [$inst getName] left alone"
+      continue
+    }
     if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} faster] || [$db findMaster $faster] eq "NULL"} {
       puts "eco: slew at [$inst getName] ($name) has no faster flavour"
       continue

@@ -1,0 +1,270 @@
+# spare cells for metal-only changes of function, in groups fixed after global
+# placement; every spare is named spare_<group>_<cell>, a prefix that the ECO
+# stage and the SLVT swaps skip
+
+# cells of a group by row: gates below, the two flops and the tie above
+set ::spare_gates {
+  nand2_0 NAND2x1 nand2_1 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1
+  inv_0 INVx1 inv_1 INVx1 inv_2 INVx1 aoi22 AOI22x1 oai22 OAI22x1
+  xnor2 XNOR2x2 buf_0 BUFx2 buf_1 BUFx2
+}
+
+# the flavour of most combinational cells, since a metal-only change cannot
+# move a spare to another implant later
+proc spare_gate_flavour {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set best ""
+  dict for {flavour count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $flavour
+    }
+  }
+  puts "spares: combinational cells by flavour: $counts"
+  return $best
+}
+
+# the chains' own flop: the scan flop master that most flops have
+proc spare_flop_master {} {
+  set counts [dict create]
+  foreach flop [scan_flops] {
+    dict incr counts [[$flop getMaster] getName]
+  }
+  set best ""
+  dict for {name count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $name
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no scan flop to copy"
+  }
+  return $best
+}
+
+# boxes that a group must not overlap, in dbu: fixed cells and macros with
+# their halos, and the given keep-outs in um
+proc spare_blocked {keepouts} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIXED FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    } else {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach keepout $keepouts {
+    lappend boxes [lmap value $keepout {expr {round($value * $dbu)}}]
+  }
+  return $boxes
+}
+
+# the free spans of x, in dbu, between lower and upper over the given boxes
+proc spare_free_spans {lower upper boxes} {
+  set spans [list [list $lower $upper]]
+  foreach box $boxes {
+    lassign $box x0 - x1 -
+    set next {}
+    foreach span $spans {
+      lassign $span a b
+      if {$x1 <= $a || $x0 >= $b} {
+        lappend next $span
+        continue
+      }
+      if {$x0 > $a} {
+        lappend next [list $a $x0]
+      }
+      if {$x1 < $b} {
+        lappend next [list $x1 $b]
+      }
+    }
+    set spans $next
+  }
+  return $spans
+}
+
+# lower left corner, in dbu, of the free place for a group of the given width
+# in dbu and two rows nearest to x y in um, within reach um, with its rows
+proc spare_place {x y width boxes reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target_x [expr {round($x * $dbu)}]
+  set target_y [expr {round($y * $dbu)}]
+  set reach [expr {round($reach * $dbu)}]
+
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {abs($row_y - $target_y) <= $reach + 2 * [[$row getSite] getHeight]} {
+      lappend rows $row
+    }
+  }
+
+  set best ""
+  foreach row $rows {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set height [$site getHeight]
+    lassign [$row getOrigin] row_x row_y
+    set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+
+    # the row above, over the same sites
+    set above ""
+    foreach other $rows {
+      lassign [$other getOrigin] other_x other_y
+      set other_end [expr {$other_x + [$other getSiteCount] * $site_width}]
+      if {$other_y == $row_y + $height && $other_x < $row_end && $other_end > $row_x} {
+        set above $other
+        break
+      }
+    }
+    if {$above eq ""} {
+      continue
+    }
+    lassign [$above getOrigin] above_x
+    set above_end [expr {$above_x + [$above getSiteCount] * $site_width}]
+    set lower [expr {max($row_x, $above_x)}]
+    set upper [expr {min($row_end, $above_end)}]
+
+    set near {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $row_y + 2 * $height && $y1 > $row_y && $x1 > $target_x - $reach - $width && $x0 < $target_x + $reach + $width} {
+        lappend near $box
+      }
+    }
+    set centre_y [expr {$row_y + $height}]
+    foreach span [spare_free_spans $lower $upper $near] {
+      lassign $span a b
+      set first [expr {$row_x + int(ceil(($a - $row_x) / double($site_width))) * $site_width}]
+      set last [expr {$row_x + int(floor(($b - $width - $row_x) / double($site_width))) * $site_width}]
+      if {$last < $first} {
+        continue
+      }
+      set wanted [expr {$row_x + round(($target_x - $width / 2.0 - $row_x) / double($site_width)) * $site_width}]
+      set left [expr {min($last, max($first, $wanted))}]
+      set distance [expr {hypot($left + $width / 2.0 - $target_x, $centre_y - $target_y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $left $row_y $row $above]
+      }
+    }
+  }
+  return $best
+}
+
+# one cell of a group, fixed at x in dbu on a row, its supplies joined here
+# because global_connect skips dont_touch cells
+proc spare_cell {name master x row} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} {
+    error "spares: $name could not be created"
+  }
+  lassign [$row getOrigin] - y
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  odb::dbIntProperty_create $inst spare_x $x
+  odb::dbIntProperty_create $inst spare_y $y
+  foreach pin {VDD VSS} {
+    [$inst findITerm $pin] connect [$block findNet $pin]
+  }
+  return $inst
+}
+
+# groups at the given points {label x y} in um, each within reach um of its
+# point; flops clocked by clock_net, D and every gate input on the group's tie
+proc place_spare_groups {points keepouts reach clock_name report} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clock_net [$block findNet $clock_name]
+  if {$clock_net eq "NULL"} {
+    error "spares: no clock net $clock_name"
+  }
+
+  set flavour [spare_gate_flavour]
+  set flop_master [$db findMaster [spare_flop_master]]
+  set tie_master [$db findMaster TIELOx1_ASAP7_75t_$flavour]
+  set gate_masters {}
+  set gate_width 0
+  foreach {cell base} $::spare_gates {
+    set master [$db findMaster ${base}_ASAP7_75t_$flavour]
+    if {$master eq "NULL"} {
+      error "spares: no master ${base}_ASAP7_75t_$flavour"
+    }
+    lappend gate_masters $cell $master
+    incr gate_width [$master getWidth]
+  }
+  set upper_width [expr {2 * [$flop_master getWidth] + [$tie_master getWidth]}]
+  set width [expr {max($gate_width, $upper_width)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  puts [format "spares: gates %s, flops %s, group %.3f x %.3f um" $flavour [$flop_master getName] \
+    [expr {$width / double($dbu)}] [expr {2 * $row_height / double($dbu)}]]
+
+  set boxes [spare_blocked $keepouts]
+  set out [open $report w]
+  set made 0
+  foreach point $points {
+    lassign $point label x y
+    set place [spare_place $x $y $width $boxes $reach]
+    if {$place eq ""} {
+      puts $out [format "%-8s %8.3f %8.3f  no free place within %.1f um" $label $x $y $reach]
+      puts "spares: group $label at $x $y has no free place within $reach um"
+      continue
+    }
+    lassign $place distance left row_y lower upper
+    set prefix spare_$label
+
+    set tie [spare_cell ${prefix}_tie $tie_master $left $upper]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    [$tie findITerm L] connect $low
+
+    set cell_x $left
+    foreach {cell master} $gate_masters {
+      set inst [spare_cell ${prefix}_$cell $master $cell_x $lower]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $low
+        }
+      }
+      $inst setDoNotTouch 1
+      incr cell_x [$master getWidth]
+    }
+
+    set cell_x [expr {$left + [$tie_master getWidth]}]
+    foreach cell {flop_0 flop_1} {
+      set inst [spare_cell ${prefix}_$cell $flop_master $cell_x $upper]
+      [$inst findITerm D] connect $low
+      [$inst findITerm CLK] connect $clock_net
+      incr cell_x [$flop_master getWidth]
+    }
+    $tie setDoNotTouch 1
+    $low setDoNotTouch 1
+
+    lappend boxes [list $left $row_y [expr {$left + $width}] [expr {$row_y + 2 * $row_height}]]
+    puts $out [format "%-8s %8.3f %8.3f  placed at %8.3f %8.3f, %.2f um from its point" $label $x $y \
+      [expr {$left / double($dbu)}] [expr {$row_y / double($dbu)}] [expr {$distance / $dbu}]]
+    incr made
+  }
+  close $out
+  odb::dbIntProperty_create $block spare_groups [llength $points]
+  puts "spares: $made of [llength $points] groups placed"
+  return $made
+}
