@@ -37,8 +37,8 @@ TILE_HOOKS_1 = $(TILE_CONFIG) flow/crd_tile/crd_tile.sdc rtl/pkg/crd_pkg.sv \
 TILE_HOOKS_2_1_floorplan = $(TILE_CONFIG) flow/crd_tile/setup.tcl flow/crd_tile/floorplan.tcl \
   flow/crd_tile/pins.tcl flow/crd_tile/scan_swap.tcl flow/lib/scan.tcl flow/lib/report.tcl
 TILE_HOOKS_3_1_place_gp_skip_io = flow/crd_tile/scan_stitch.tcl flow/lib/scan.tcl flow/lib/spares.tcl
-TILE_HOOKS_3_4_place_resized = flow/crd_tile/place.tcl
-TILE_HOOKS_4_1_cts = flow/crd_tile/clock.tcl
+TILE_HOOKS_3_4_place_resized = flow/crd_tile/place.tcl flow/lib/spare_chain.tcl flow/lib/spares.tcl flow/lib/scan.tcl
+TILE_HOOKS_4_1_cts = flow/crd_tile/pre_clock.tcl flow/crd_tile/clock.tcl flow/lib/spares.tcl flow/lib/scan.tcl
 TILE_HOOKS_5_3_fillcell = flow/crd_tile/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/vt_swap.tcl
 
 define tile_stale

@@ -46,10 +46,15 @@ export SPARE_GRID = 5
 export SPARE_SNAP = 3.0
 export SPARE_REACH = 12.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+# spare flops join the chains after the timing-driven placement: stitched in
+# the ungated branch's lanes before it, they pulled its registers over the core
+export SPARE_SPLICE = 1
+export PRE_RESIZE_TCL = $(FLOW_LIB_DIR)/spare_chain.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place.tcl
 
 # clock tree in LVT buffers, then port budgets against the built tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/pre_clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/clock.tcl
 

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LIB_DIR)/scan.tcl
+source $::env(FLOW_LIB_DIR)/spares.tcl
+release_spare_clocks
 
 set block [ord::get_db_block]
 set db [ord::get_db]

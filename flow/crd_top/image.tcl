@@ -32,7 +32,11 @@ if {![gui::enabled]} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
 
+  # spare groups in the first highlight colour
   set block [ord::get_db_block]
+  if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]} {
+    select -type Inst -name spare_* -highlight 1
+  }
   set die [$block getDieArea]
   set side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
   gui::fit

@@ -32,7 +32,7 @@ TOP_HOOKS_2_4_floorplan_pdn = flow/crd_top/pdn.tcl flow/crd_top/bump_pins.tcl
 TOP_HOOKS_3_1_place_gp_skip_io = flow/crd_top/scan_stitch.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/crd_top/setup.tcl
 TOP_HOOKS_3_4_place_resized = flow/crd_top/port_buffers.tcl
 TOP_HOOKS_3_5_place_dp = flow/crd_top/place.tcl
-TOP_HOOKS_4_1_cts = flow/crd_top/clock_trunk.tcl flow/crd_top/clock.tcl
+TOP_HOOKS_4_1_cts = flow/crd_top/clock_trunk.tcl flow/crd_top/clock.tcl flow/lib/spares.tcl flow/lib/scan.tcl
 TOP_HOOKS_5_3_fillcell = flow/crd_top/eco.tcl flow/lib/eco.tcl flow/lib/extract.tcl flow/lib/vt_swap.tcl
 
 define top_stale

@@ -13,7 +13,11 @@ proc save_layout_image {file} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
+  # spare groups in the first highlight colour
   set block [ord::get_db_block]
+  if {[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]} {
+    select -type Inst -name spare_* -highlight 1
+  }
   set die [$block getDieArea]
   set side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
   save_image -resolution [expr {$side / 600.0}] $file

@@ -182,7 +182,15 @@ proc branch_order {flops lane_width} {
 proc stitch_scan_chains {chains limit lane_width report {first 0} {enable_net ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set flops [scan_flops]
+  # with SPARE_SPLICE, spare flops join the chains after the timing-driven
+  # placement instead (splice_spare_flops)
+  set splice [expr {[info exists ::env(SPARE_SPLICE)] && $::env(SPARE_SPLICE)}]
+  set flops {}
+  foreach flop [scan_flops] {
+    if {!$splice || ![string match spare_* [$flop getName]]} {
+      lappend flops $flop
+    }
+  }
   set count [llength $flops]
   set length [expr {int(ceil($count / double($chains)))}]
   if {$count == 0} {

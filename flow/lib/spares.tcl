@@ -1,6 +1,6 @@
-# spare cells for metal-only changes of function, in groups fixed after global
-# placement; every spare is named spare_<group>_<cell>, a prefix that the ECO
-# stage and the SLVT swaps skip
+# spare cells for metal-only changes of function, in groups fixed after the
+# first global placement; every spare is named spare_<group>_<cell>, a prefix
+# that the chain stitch, the ECO stage and the SLVT swaps know
 
 # cells of a group by row: gates below, the two flops and the tie above
 set ::spare_gates {
@@ -267,4 +267,177 @@ proc place_spare_groups {points keepouts reach clock_name report} {
   odb::dbIntProperty_create $block spare_groups [llength $points]
   puts "spares: $made of [llength $points] groups placed"
   return $made
+}
+
+# spare flops stay off the clock while the tree is built, so that the tree and
+# its balance are those of the level's own registers: spread over the whole
+# core, they had pulled the ungated tree out to every group
+proc release_spare_clocks {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+      incr released
+    }
+  }
+  puts "spares: $released spare flops off the clock while the tree is built"
+}
+
+# each spare flop then joins the leaf net of the ungated tree below root_name
+# whose nearest register lies nearest to it; the walk goes through buffers and
+# inverters only, never through a clock gate
+proc hang_spare_clocks {root_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "spares: no clock net $root_name"
+  }
+
+  set sinks {}
+  set queue [list $root]
+  set seen [dict create [$root getName] 1]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isBlock] || [string match ICG* $name]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        lappend sinks [concat [inst_centre $inst] [list $net]]
+        continue
+      }
+      if {[regexp {^(BUF|INV)} $name]} {
+        foreach output [$inst getITerms] {
+          set next [$output getNet]
+          if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "spares: no register on the ungated tree of $root_name"
+  }
+
+  set hung 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_flop_* [$inst getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+      continue
+    }
+    lassign [inst_centre $inst] x y
+    set best ""
+    foreach sink $sinks {
+      lassign $sink sink_x sink_y net
+      set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+    [$inst findITerm CLK] connect [lindex $best 1]
+    set farthest [expr {max($farthest, [lindex $best 0] / double($dbu))}]
+    incr hung
+  }
+  puts [format "spares: %d spare flops hung on the ungated tree of %s, the farthest %.1f um from a register of its net" \
+    $hung $root_name $farthest]
+}
+
+# each group's two flops go into the chain after the ungated chain flop nearest
+# to them, between it and its successor, once the timing-driven placement is
+# done
+proc splice_spare_flops {clock_name report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # ungated chain flops, with their successor on the chain
+  set links {}
+  foreach flop [scan_flops] {
+    if {[string match spare_* [$flop getName]]} {
+      continue
+    }
+    set clock [[$flop findITerm CLK] getNet]
+    set output [[$flop findITerm QN] getNet]
+    if {$clock eq "NULL" || [$clock getName] ne $clock_name || $output eq "NULL"} {
+      continue
+    }
+    set next {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $iterm
+      }
+    }
+    foreach bterm [$output getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend next $bterm
+      }
+    }
+    if {[llength $next] == 1} {
+      lappend links [concat [inst_centre $flop] [list $flop [lindex $next 0]]]
+    }
+  }
+  if {![llength $links]} {
+    error "spares: no ungated chain flop on $clock_name"
+  }
+
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(.+)_flop_([01])$} [$inst getName] -> label index]} {
+      dict set groups $label $index $inst
+    }
+  }
+  set out [open $report w]
+  set used [dict create]
+  set farthest 0.0
+  dict for {label flops} $groups {
+    set first [dict get $flops 0]
+    set second [dict get $flops 1]
+    lassign [inst_centre $first] x y
+    set best ""
+    foreach link $links {
+      lassign $link link_x link_y flop next
+      if {[dict exists $used [$flop getName]]} {
+        continue
+      }
+      set distance [expr {hypot($link_x - $x, $link_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $flop $next]
+      }
+    }
+    lassign $best distance flop next
+    dict set used [$flop getName] 1
+
+    # flop -> first -> second -> what followed flop
+    set output [[$flop findITerm QN] getNet]
+    set enable [[$flop findITerm SE] getNet]
+    set middle [odb::dbNet_create $block spare_${label}_chain]
+    set after [odb::dbNet_create $block spare_${label}_chain_out]
+    foreach inst [list $first $second] {
+      [$inst findITerm SE] connect $enable
+    }
+    [$first findITerm SI] connect $output
+    [$first findITerm QN] connect $middle
+    [$second findITerm SI] connect $middle
+    [$second findITerm QN] connect $after
+    $next disconnect
+    $next connect $after
+    set farthest [expr {max($farthest, $distance / double($dbu))}]
+    puts $out [format "%-8s after %s, %.1f um away" $label [$flop getName] [expr {$distance / double($dbu)}]]
+  }
+  close $out
+  puts [format "spares: %d pairs of spare flops spliced into the chains, the farthest %.1f um from the flop before them" \
+    [dict size $groups] $farthest]
 }
