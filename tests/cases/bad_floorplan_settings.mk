@@ -4,3 +4,4 @@ export TILE_UTILIZATION = 70
 export SCAN_CHAINS = 3
 export SCAN_CHAIN_LIMIT = 1000
 export MAX_ROUTING_LAYER = M7
+export SPARE_REACH = 2.0
