@@ -70,6 +70,7 @@ export SPARE_SPINE_OFFSET = 14.5
 export SPARE_CENTRE_OFFSET = 6.0
 export SPARE_SNAP = 10.0
 export SPARE_REACH = 20.0
+export SPARE_CLOCK_REPEAT = 25.0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl

@@ -287,10 +287,41 @@ proc release_spare_clocks {} {
   puts "spares: $released spare flops off the clock while the tree is built"
 }
 
-# each spare flop then joins the leaf net of the ungated tree below root_name
-# whose nearest register lies nearest to it; the walk goes through buffers and
-# inverters only, never through a clock gate
-proc hang_spare_clocks {root_name} {
+# points at most step apart along a path of points, ends left out
+proc spare_path_points {path step} {
+  set length 0.0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    set length [expr {$length + hypot([lindex $to 0] - [lindex $from 0], [lindex $to 1] - [lindex $from 1])}]
+  }
+  set count [expr {int(ceil($length / $step))}]
+  set points {}
+  for {set index 1} {$index < $count} {incr index} {
+    set wanted [expr {$length * $index / $count}]
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+      set leg [expr {hypot([lindex $to 0] - [lindex $from 0], [lindex $to 1] - [lindex $from 1])}]
+      if {$wanted <= $leg} {
+        set share [expr {$leg > 0 ? $wanted / $leg : 0.0}]
+        lappend points [list [expr {[lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $share}] \
+          [expr {[lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $share}]]
+        break
+      }
+      set wanted [expr {$wanted - $leg}]
+    }
+  }
+  return $points
+}
+
+# each group's spare flops then join the leaf net of the ungated tree below
+# root_name whose nearest register lies nearest to them; the walk goes through
+# buffers and inverters only, never through a clock gate. Where that register
+# lies farther than repeat um, the wire to the group gets clock buffers at most
+# repeat um apart: a 118 um leaf wire left unbuffered at the top gave the
+# spare flops a clock slew of 275 ps. A group outside the band {low high} of
+# y in um, where the registers are, is reached along the nearest of the
+# corridors (x in um) that run clear of the macros, from the register nearest
+# to the corridor's end at the band
+proc hang_spare_clocks {root_name {repeat 0} {corridors {}} {band {}}} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [$block findNet $root_name]
@@ -333,27 +364,93 @@ proc hang_spare_clocks {root_name} {
     error "spares: no register on the ungated tree of $root_name"
   }
 
-  set hung 0
-  set farthest 0.0
+  set groups [dict create]
   foreach inst [$block getInsts] {
-    if {![string match spare_*_flop_* [$inst getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    if {[regexp {^spare_(.+)_flop_[01]$} [$inst getName] -> label] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+      dict lappend groups $label $inst
+    }
+  }
+  set master [$db findMaster BUFx4_ASAP7_75t_L]
+  set hung 0
+  set buffers 0
+  set farthest 0.0
+  dict for {label flops} $groups {
+    set nearest {}
+    foreach flop $flops {
+      lassign [inst_centre $flop] x y
+      set best ""
+      foreach sink $sinks {
+        lassign $sink sink_x sink_y net
+        set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net $sink_x $sink_y]
+        }
+      }
+      lappend nearest $best
+      set farthest [expr {max($farthest, [lindex $best 0] / double($dbu))}]
+    }
+    lassign [lindex $nearest 0] distance net sink_x sink_y
+    if {$repeat <= 0 || $distance <= $repeat * $dbu} {
+      foreach flop $flops best $nearest {
+        [$flop findITerm CLK] connect [lindex $best 1]
+        incr hung
+      }
       continue
     }
-    lassign [inst_centre $inst] x y
-    set best ""
-    foreach sink $sinks {
-      lassign $sink sink_x sink_y net
-      set distance [expr {hypot($sink_x - $x, $sink_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $net]
+
+    # the path from the register to the group, in dbu
+    set path [list [list $sink_x $sink_y] [list $x $y]]
+    if {[llength $band] == 2 && [llength $corridors]} {
+      lassign [lmap value $band {expr {round($value * $dbu)}}] low high
+      if {$y < $low || $y > $high} {
+        set corridor [lindex $corridors 0]
+        foreach candidate $corridors {
+          if {abs($candidate * $dbu - $x) < abs($corridor * $dbu - $x)} {
+            set corridor $candidate
+          }
+        }
+        set corridor [expr {round($corridor * $dbu)}]
+        set edge [expr {$y < $low ? $low : $high}]
+        set best ""
+        foreach sink $sinks {
+          lassign $sink candidate_x candidate_y candidate_net
+          set gap [expr {hypot($candidate_x - $corridor, $candidate_y - $edge)}]
+          if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $candidate_net $candidate_x $candidate_y]
+          }
+        }
+        lassign $best - net sink_x sink_y
+        set path [list [list $sink_x $sink_y] [list $corridor $edge] [list $corridor $y] [list $x $y]]
       }
     }
-    [$inst findITerm CLK] connect [lindex $best 1]
-    set farthest [expr {max($farthest, [lindex $best 0] / double($dbu))}]
-    incr hung
+    set points [spare_path_points $path [expr {$repeat * $dbu}]]
+
+    # buffers along the path
+    set step 0
+    foreach point $points {
+      incr step
+      lassign $point point_x point_y
+      set name clk_spare_${label}_$step
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      foreach pin {VDD VSS} {
+        [$buffer findITerm $pin] connect [$block findNet $pin]
+      }
+      $buffer setLocation [expr {round($point_x) - [$master getWidth] / 2}] [expr {round($point_y) - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr buffers
+    }
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $net
+      incr hung
+    }
   }
-  puts [format "spares: %d spare flops hung on the ungated tree of %s, the farthest %.1f um from a register of its net" \
-    $hung $root_name $farthest]
+  puts [format "spares: %d spare flops hung on the ungated tree of %s, the farthest %.1f um from a register of its net, with %d clock buffers" \
+    $hung $root_name $farthest $buffers]
 }
 
 # each group's two flops go into the chain after the ungated chain flop nearest
