@@ -311,6 +311,15 @@ proc spare_path_points {path step} {
   return $points
 }
 
+proc spare_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # each group's spare flops then join the leaf net of the ungated tree below
 # root_name whose nearest register lies nearest to them; the walk goes through
 # buffers and inverters only, never through a clock gate. Where that register
@@ -398,8 +407,9 @@ proc hang_spare_clocks {root_name {repeat 0} {corridors {}} {band {}}} {
       continue
     }
 
-    # the path from the register to the group, in dbu
-    set path [list [list $sink_x $sink_y] [list $x $y]]
+    # the way to the group, in dbu: straight, or along the nearest corridor
+    # from the register nearest to where it meets the band
+    set way [list [list $x $y]]
     if {[llength $band] == 2 && [llength $corridors]} {
       lassign [lmap value $band {expr {round($value * $dbu)}}] low high
       if {$y < $low || $y > $high} {
@@ -420,10 +430,39 @@ proc hang_spare_clocks {root_name {repeat 0} {corridors {}} {band {}}} {
           }
         }
         lassign $best - net sink_x sink_y
-        set path [list [list $sink_x $sink_y] [list $corridor $edge] [list $corridor $y] [list $x $y]]
+        set way [list [list $corridor $edge] [list $corridor $y] [list $x $y]]
       }
     }
-    set points [spare_path_points $path [expr {$repeat * $dbu}]]
+
+    # the chain starts as many tree levels above the register's leaf as it
+    # has buffers, so that the spare flops sit as deep in the tree as the
+    # registers near them: hung on the leaf itself, the far flops of release
+    # build 9 were clocked up to 100 ps after the top's mean
+    set level 0
+    set choice ""
+    while {$net ne "NULL"} {
+      set driver [spare_net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      lassign [inst_centre [$driver getInst]] start_x start_y
+      set points [spare_path_points [concat [list [list $start_x $start_y]] $way] [expr {$repeat * $dbu}]]
+      set mismatch [expr {abs([llength $points] - $level)}]
+      if {$choice eq "" || $mismatch < [lindex $choice 0]} {
+        set choice [list $mismatch $net $points]
+      }
+      if {[llength $points] <= $level} {
+        break
+      }
+      set above [[$driver getInst] findITerm A]
+      set above [expr {$above eq "NULL" ? "NULL" : [$above getNet]}]
+      if {$above eq "NULL" || [$above isDoNotTouch] || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net $above
+      incr level
+    }
+    lassign $choice - net points
 
     # buffers along the path
     set step 0
