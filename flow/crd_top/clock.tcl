@@ -2,17 +2,6 @@ source $::env(FLOW_LIB_DIR)/scan.tcl
 source $::env(FLOW_LIB_DIR)/spares.tcl
 set block [ord::get_db_block]
 
-# spare flops back on the ungated tree, near their groups; the strips' far
-# groups stand up to 118 um from any register and are reached down the west
-# and east strips and the channels between tile columns
-source [file join [file dirname [info script]] setup.tcl]
-set corridors [list [expr {$west_strip / 2.0}] [expr {$die_width - $east_strip / 2.0}]]
-for {set column 1} {$column < $tile_columns} {incr column} {
-  lappend corridors [expr {($tile_x([expr {$column - 1}]) + $tile_side + $tile_x($column)) / 2.0}]
-}
-hang_spare_clocks clk $::env(SPARE_CLOCK_REPEAT) $corridors \
-  [list [expr {$spine_y + $tile_halo + 2.0}] [expr {$north_row_y - $tile_halo - 2.0}]]
-
 # port budgets count from the mean clock arrival of the built tree, so the SDC is
 # read again before the timing repair that the flow was told to skip
 set ::clock_tree_built 1
@@ -263,6 +252,20 @@ for {set column 0} {[$block findInst clk_tap_$column] ne "NULL"} {incr column} {
   puts [format "clock: column %d, tile flops at %.1f ps, %d registers at %.1f ps after %d delay buffers" \
     $column $target [llength $registers] [mean_arrival $registers] $added]
 }
+# spare flops back on the ungated tree, near their groups, once the SRAMs hang
+# and the columns are balanced without them; the strips' far groups stand up to
+# 118 um from any register and are reached down the west and east strips and
+# the channels between tile columns
+source [file join [file dirname [info script]] setup.tcl]
+set corridors [list [expr {$west_strip / 2.0}] [expr {$die_width - $east_strip / 2.0}]]
+for {set column 1} {$column < $tile_columns} {incr column} {
+  lappend corridors [expr {($tile_x([expr {$column - 1}]) + $tile_side + $tile_x($column)) / 2.0}]
+}
+hang_spare_clocks clk $::env(SPARE_CLOCK_REPEAT) $corridors \
+  [list [expr {$spine_y + $tile_halo + 2.0}] [expr {$north_row_y - $tile_halo - 2.0}]]
+estimate_parasitics -placement
+lift_spare_clocks 15.0
+
 set delay_cells [get_cells -quiet {clk_delay_* clk_sram_*}]
 if {[llength $delay_cells]} {
   set_dont_touch $delay_cells

@@ -311,15 +311,6 @@ proc spare_path_points {path step} {
   return $points
 }
 
-proc spare_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # each group's spare flops then join the leaf net of the ungated tree below
 # root_name whose nearest register lies nearest to them; the walk goes through
 # buffers and inverters only, never through a clock gate. Where that register
@@ -407,9 +398,8 @@ proc hang_spare_clocks {root_name {repeat 0} {corridors {}} {band {}}} {
       continue
     }
 
-    # the way to the group, in dbu: straight, or along the nearest corridor
-    # from the register nearest to where it meets the band
-    set way [list [list $x $y]]
+    # the path from the register to the group, in dbu
+    set path [list [list $sink_x $sink_y] [list $x $y]]
     if {[llength $band] == 2 && [llength $corridors]} {
       lassign [lmap value $band {expr {round($value * $dbu)}}] low high
       if {$y < $low || $y > $high} {
@@ -430,39 +420,10 @@ proc hang_spare_clocks {root_name {repeat 0} {corridors {}} {band {}}} {
           }
         }
         lassign $best - net sink_x sink_y
-        set way [list [list $corridor $edge] [list $corridor $y] [list $x $y]]
+        set path [list [list $sink_x $sink_y] [list $corridor $edge] [list $corridor $y] [list $x $y]]
       }
     }
-
-    # the chain starts as many tree levels above the register's leaf as it
-    # has buffers, so that the spare flops sit as deep in the tree as the
-    # registers near them: hung on the leaf itself, the far flops of release
-    # build 9 were clocked up to 100 ps after the top's mean
-    set level 0
-    set choice ""
-    while {$net ne "NULL"} {
-      set driver [spare_net_driver $net]
-      if {$driver eq "NULL"} {
-        break
-      }
-      lassign [inst_centre [$driver getInst]] start_x start_y
-      set points [spare_path_points [concat [list [list $start_x $start_y]] $way] [expr {$repeat * $dbu}]]
-      set mismatch [expr {abs([llength $points] - $level)}]
-      if {$choice eq "" || $mismatch < [lindex $choice 0]} {
-        set choice [list $mismatch $net $points]
-      }
-      if {[llength $points] <= $level} {
-        break
-      }
-      set above [[$driver getInst] findITerm A]
-      set above [expr {$above eq "NULL" ? "NULL" : [$above getNet]}]
-      if {$above eq "NULL" || [$above isDoNotTouch] || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set net $above
-      incr level
-    }
-    lassign $choice - net points
+    set points [spare_path_points $path [expr {$repeat * $dbu}]]
 
     # buffers along the path
     set step 0
@@ -490,6 +451,81 @@ proc hang_spare_clocks {root_name {repeat 0} {corridors {}} {band {}}} {
   }
   puts [format "spares: %d spare flops hung on the ungated tree of %s, the farthest %.1f um from a register of its net, with %d clock buffers" \
     $hung $root_name $farthest $buffers]
+}
+
+proc spare_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# a far group's clock chain, hung on a leaf, reaches its flops later than that
+# leaf's registers by the chain's own delay: hung so in release build 9, the
+# top's far spare flops made the flat skew 134.1 ps. The chain's first buffer is
+# moved up the tree a level at a time while the flops stay more than tolerance
+# ps after those registers, and the level that comes nearest is kept. This
+# needs the level's arrival proc and propagated clocks
+proc lift_spare_clocks {tolerance} {
+  set block [ord::get_db_block]
+  set lifted 0
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clk_spare_(.+)_1$} [$inst getName] -> label]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set leaf [$input getNet]
+    set registers {}
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![string match spare_* [[$iterm getInst] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    set clock [[$block findInst spare_${label}_flop_0] findITerm CLK]
+    if {![llength $registers] || $clock eq "NULL"} {
+      continue
+    }
+    set target 0.0
+    foreach iterm $registers {
+      set target [expr {$target + [arrival $iterm]}]
+    }
+    set target [expr {$target / [llength $registers]}]
+
+    set net $leaf
+    set best [list [expr {abs([arrival $clock] - $target)}] $leaf]
+    while {[arrival $clock] - $target > $tolerance} {
+      set driver [spare_net_driver $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      if {$above eq "NULL" || [$above isDoNotTouch]} {
+        break
+      }
+      $input disconnect
+      $input connect $above
+      estimate_parasitics -placement
+      set net $above
+      set gap [expr {abs([arrival $clock] - $target)}]
+      if {$gap < [lindex $best 0]} {
+        set best [list $gap $net]
+      }
+    }
+    if {[$input getNet] ne [lindex $best 1]} {
+      $input disconnect
+      $input connect [lindex $best 1]
+      estimate_parasitics -placement
+    }
+    if {[lindex $best 1] ne $leaf} {
+      incr lifted
+    }
+    set worst [expr {max($worst, [arrival $clock] - $target)}]
+  }
+  puts [format "spares: %d far clock chains moved up the tree, the latest spare flop %.1f ps after its leaf's registers" \
+    $lifted $worst]
 }
 
 # each group's two flops go into the chain after the ungated chain flop nearest
