@@ -465,9 +465,12 @@ proc spare_net_driver {net} {
 # a far group's clock chain, hung on a leaf, reaches its flops later than that
 # leaf's registers by the chain's own delay: hung so in release build 9, the
 # top's far spare flops made the flat skew 134.1 ps. The chain's first buffer is
-# moved up the tree a level at a time while the flops stay more than tolerance
-# ps after those registers, and the level that comes nearest is kept. This
-# needs the level's arrival proc and propagated clocks
+# moved up the tree a level at a time, to beside the driver of the net it takes,
+# while the flops stay more than tolerance ps after those registers, and the
+# level that comes nearest is kept. Left where it stood, the buffer hung a long
+# wire on each upper net, which delayed every register below it and took 888
+# hold buffers after the top's tree. This needs the level's arrival proc and
+# propagated clocks
 proc lift_spare_clocks {tolerance} {
   set block [ord::get_db_block]
   set lifted 0
@@ -495,28 +498,31 @@ proc lift_spare_clocks {tolerance} {
     set target [expr {$target / [llength $registers]}]
 
     set net $leaf
-    set best [list [expr {abs([arrival $clock] - $target)}] $leaf]
+    set best [list [expr {abs([arrival $clock] - $target)}] $leaf [$inst getLocation]]
     while {[arrival $clock] - $target > $tolerance} {
       set driver [spare_net_driver $net]
       if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set above [[[$driver getInst] findITerm A] getNet]
-      if {$above eq "NULL" || [$above isDoNotTouch]} {
+      set source [spare_net_driver $above]
+      if {$above eq "NULL" || [$above isDoNotTouch] || $source eq "NULL"} {
         break
       }
       $input disconnect
       $input connect $above
+      $inst setLocation {*}[[$source getInst] getLocation]
       estimate_parasitics -placement
       set net $above
       set gap [expr {abs([arrival $clock] - $target)}]
       if {$gap < [lindex $best 0]} {
-        set best [list $gap $net]
+        set best [list $gap $net [$inst getLocation]]
       }
     }
     if {[$input getNet] ne [lindex $best 1]} {
       $input disconnect
       $input connect [lindex $best 1]
+      $inst setLocation {*}[lindex $best 2]
       estimate_parasitics -placement
     }
     if {[lindex $best 1] ne $leaf} {
