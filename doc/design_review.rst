@@ -114,3 +114,47 @@ The plan to recover the hold buffers of release 1.0 had the same kind of review 
      - Moderate
      - Sign-off's port budgets move with the SDC. Inputs driven from a chip port keep the chip's budget. The top's guarantee at each tile input is measured flat at FF, stated in the specification and checked on every build. The balance keeps its aim at the tiles' slowest flop, because the counts put 166 buffers on the buses from the tiles at the top against several hundred on the spine inputs in each of the eight tile copies.
      - ``make tile-budgets`` (the top's guarantee at each tile input group against the tile's SDC, flat at FF); flat timing at FF on every bus and flag path (``make flat-timing``); tile and top sign-off port budgets.
+
+Release 1.2
+-----------
+
+The plan to add spare cells to both levels had the same kind of review before work began. Each fault below was shown with a failing case from the project's files and the sign-off command's notes, and the plan was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - Every spare ``dont_touch``: OpenROAD refuses to connect or disconnect a pin of a ``dont_touch`` instance, so the chain stitch, the top's trunk script (which moves every ``clk`` register pin to a column tap) and the tree builder stop at a spare flop, and the ECO stage cannot buffer a scan link into one. ``global_connect`` also skips ``dont_touch`` instances, so the spares would get no supply.
+     - Serious
+     - ``dont_touch`` on spare gates, tie cells and tie nets only. Spare flops are left free and carry the ``spare_`` prefix, which the SLVT swaps skip. Each spare's supplies are joined when it is created. Groups are created after the first global placement. Spare flops are off the clock while the tree is built and are hung on the ungated tree after it.
+     - Floorplan and scan check on both final databases (``make floorplan-final``: types, places, connections, supplies); CI's check of the placed databases; sign-off ``grid`` and ``lvs``.
+   * - SP2
+     - A 'tool:' row for a function check that cannot see a spare flop would leave the verdict SIGNOFF OPEN, and ``--release`` allows no open row. The spares need no entry in sign-off, and a chained spare flop reported as a constant register is cured by an ``[[allow]]`` entry with a reason.
+     - Serious
+     - ``structure``, ``equiv``, ``rtl`` and ``gatesim`` must pass with the spares in place, and each result is recorded from a run. Only a real fault of the command would go to a 'tool:' row.
+     - Sign-off runs of release 1.2 at both levels; the specification's table of what each check saw of the spare flops.
+   * - SP3
+     - The top placed 13,443 instances against its 14,000 estimate. Spare groups along the spine and strips add several hundred cells, so a count with spares reads over the estimate.
+     - Moderate
+     - Placed counts are stated with and without spares. The size estimates are compared with the count without spares, with the spares beside it.
+     - README size rows from release 1.2's sign-off.
+   * - SP4
+     - RVT spare flops: the flow gives every flop its first flavour (LVT), so an RVT ``SDFHx1`` is not the chains' flop and is 23.6 ps slower from clock to output at SS. A metal-only change cannot swap a threshold voltage later, and the smallest RVT sizes are on the platform's don't-use list.
+     - Serious
+     - Spare flops are the chains' own flop in its flavour, taken from the design when the groups are made. Spare gates take the flavour of most of the level's combinational cells. No gate matches the platform's don't-use patterns.
+     - Floorplan and scan check (cell types against the level's own flop and majority flavour); release 1.2 sign-off timing.
+   * - SP5
+     - Spare flops stitched between gated neighbours: a link with one side on an ungated branch gets no clock-path credit, so each such link would take a hold buffer and undo part of release 1.1.
+     - Moderate
+     - Spare flops hang on a leaf of the ungated tree. At the top they are stitched in the lanes of the ungated branch, because the stitch orders each strip branch by branch. In the tile they follow the nearest ungated chain flop, spliced in after the timing-driven placement. The hold census classes their links with the rest.
+     - ``make hold-census`` on release 1.2.
+
+Release build 9 (``runs/release-04.rst``) ran every row's check. ``make floorplan-final`` passed on both final databases, and sign-off's ``grid``, ``lvs``, ``structure``, ``equiv``, ``rtl`` and ``gatesim`` passed at both levels with no ``[[allow]]`` entry. ``make hold-census`` put 13 of the tile's 581 hold buffers and 84 of the top's 612 on paths to or from a spare flop, most of the top's at far groups whose clocks arrived late, which the top's clock chains to those groups now address.
+
+The review also worked these through and found them consistent: the spares move neither outline goal, a 5 by 5 grid on the tile's 79.38 um core puts every point within 11.2 um of a grid point, 25 groups are about 1.1% of the tile's cell area, the chains gain 50 flops a tile and stay far under 2,000, the stitch and both chain tracers take scan flops of any flavour, and the spares add only leakage and clock-pin power against drop limits with room.

@@ -154,10 +154,21 @@ On release build 8's final netlists (``make netlist-sim``, zero-delay, SRAMs fro
 
 Scan uses 34 chains: four in each tile t on ``scan_in[4*t+3:4*t]`` and ``scan_out[4*t+3:4*t]``, and two in the top on bits 33 and 32. Chains invert at every flop, because ASAP7 scan flops have only an inverted output. To enter scan, load SCAN_MODE through the TAP, which enables ``scan_en`` and lets ``rst_n`` reach the registers directly. Shift at 100 MHz on ``clk`` with ``scan_en`` high. The tile chains hold 1,247 or 1,246 flops and the top's 1,398 and 1,397; the longest needs 1,398 shifts. ``make netlist-sim`` shifted a pattern through all 34 chains at 10 ns on release build 8's final netlists (zero-delay), and saw no chain shift without SCAN_MODE.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes of function in metal alone: 25 groups in each tile on a 5 by 5 grid and 71 at the top along the spine, the strips and the spine's gaps between tile columns. The specification's section on spare cells gives the group, the grid and the rules that the floorplan and scan check holds. Every spare is named ``spare_<group>_<cell>``, for example ``spare_r2c3_aoi22`` in a tile or ``spare_s7_flop_0`` at the top, so a change can pick the group nearest to its logic by name and place.
+
+Each group has two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two BUFx2 in RVT, two scan flops (``SDFHx1``, LVT) and a tie cell. Every gate input and both flops' ``D`` are on the group's tie net ``spare_<group>_low``, and gate outputs are open. The spare flops are on the ungated clock tree and on the scan chains already, with ``D`` tied low, so a register used later needs no change to the tree or to the chains, and its ``QN`` keeps driving the next flop's ``SI`` beside the new logic. The gates, the tie cell and the tie net are ``dont_touch``, which must be lifted for the pins that a change reconnects.
+
+A metal-only change on a final database follows the flow's incremental routing: ``global_route -start_incremental``, reconnect the spare pins (each input taken off the tie net and put on its new net), remove the wires of every net touched with ``odb::dbWire_destroy``, ``global_route -end_incremental``, then ``detailed_route``. The result is written as the final database of its own flow variant and reported and streamed from there. Base layers stay as they are only if no cell is added, moved or resized, so any buffering that the change needs must come from the spare ``BUFx2`` cells.
+
 Power
 -----
 
 Sign-off's ``power`` check on release build 8 gives 67.4 mW at TT for the sustained workload's activity, from a simulation without cell delays (glitch power left out). Of that, 60.9 mW is in the macros: the eight tiles at 2.79 mW each from the tile's own run (22.3 mW), and 38.6 mW for the eight SRAMs, which rests only on their typical Liberty model and the 2 mW each that the configuration adds, and is an estimate. The top's own cells take 6.5 mW. ``make ir-drop`` takes 49.2 mW for the whole block on its own basis (each SRAM at 2 mW, each tile copy at its own power from the workload, 3.317 to 3.329 mW), and the specification's power section gives the drop figures and the maps.
+
+Release build 9 (commit 142b87b, with the spare cells) read 68.82 mW at the same workload, 2.921 mW a tile. Split by group of cells (``make power-groups``), a tile draws 1.280 mW in its clock network, 1.168 mW in registers, 0.409 mW in combinational logic and 0.063 mW in spare cells; the top's own cells draw 3.402, 2.943, 0.335 and 0.193 mW, and its macros 61.946 mW. Release build 9's top is not signed off (clock slew at its far spare flops), but its power run passed.
 
 Figures that are estimates
 --------------------------

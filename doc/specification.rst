@@ -493,6 +493,106 @@ Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum is 26
 
 Release 1.0 (release build 5) read 0.326%, 1.695% and 2.021% on VDD and 0.317%, 1.738% and 2.055% on VSS, with tile 2 drawing most there too. Sign-off's ``ir`` check on release build 8 read 0.228% for the tile and 1.328% for the top at the workload, of 0.7 V (0.229% and 1.329% in release build 5). ``make ir-maps`` draws each rail of each level from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``). The map of both levels adds each copy's own drop to the drop that the top's analysis gives at that copy, and the tile's map is that of the worst copy. The maps in ``runs/ir_{tile,top,both}_{VDD,VSS}.png`` are the latest release build's. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
 
+Sign-off's power run at the workload, split by group of cells (``make power-groups``, release build 9 at commit 142b87b, TT), gives in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Tile
+     - Top
+   * - Clock network (tree, trunk, taps, delay and SRAM clock buffers, clock gates)
+     - 1.280
+     - 3.402
+   * - Registers
+     - 1.168
+     - 2.943
+   * - Combinational logic
+     - 0.409
+     - 0.335
+   * - Spare cells
+     - 0.063
+     - 0.193
+   * - Macros (eight tiles at their own run, eight SRAMs at their typical Liberty power plus the 2 mW each that the configuration adds, an estimate)
+     -
+     - 61.946
+   * - Total
+     - 2.921
+     - 68.819
+
+The clock network and the registers draw nearly all of a tile's power, because the window and growth registers are clocked every cycle of a burst. The spare cells draw only their flops' clock-pin power and leakage. Fill, decap and tap cells draw none in the Liberty views.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a change of function found after the masks are made can be done in metal alone. The spares are added by the flow, not by the RTL, in groups that are fixed after the first global placement and before the chains are stitched (``flow/lib/spares.tcl``, called from each level's ``scan_stitch.tcl``). Every spare is named ``spare_<group>_<cell>``.
+
+Each group holds what a small change needs: any two-input function, a 2:1 mux, an enable or a synchronous reset in front of a register, a register, and a hold fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``NAND2x1``
+     - 2
+     - any two-input function with the inverters, and a 2:1 mux as NAND-NAND
+   * - ``NOR2x1``
+     - 2
+     - a synchronous reset or clear in front of a register, and OR functions
+   * - ``INVx1``
+     - 3
+     - select and output inversion of a mux, and the ``QN`` of a spare flop turned to ``Q``
+   * - ``AOI22x1``
+     - 1
+     - a 2:1 mux or an enable (hold or load) in one cell, with an inverter
+   * - ``OAI22x1``
+     - 1
+     - the same in the other polarity
+   * - ``XNOR2x2``
+     - 1
+     - comparison and parity, the XNOR size that synthesis uses in both levels
+   * - ``BUFx2``
+     - 2
+     - hold fixes, the ECO stage's own hold buffer
+   * - ``SDFHx1``
+     - 2
+     - registers, the chains' own scan flop in the flavour of every flop (LVT)
+   * - ``TIELOx1``
+     - 1
+     - the group's tie, which drives every spare gate input and both flops' ``D``
+
+A group is 15 cells and 1.852 um2 in two rows, 3.996 um wide: the gates below, the tie and the two flops above. The gates and the tie take the flavour of most of the level's combinational cells, which is RVT at both levels, because a metal-only change cannot move a cell to another implant later. No gate matches the platform's don't-use patterns (``*xp*``, ``*x1p*``). ``SDF*`` is on that list only to keep synthesis from mapping to scan flops, which the flow swaps in itself.
+
+Gate outputs are left open, so no spare input floats and none toggles. The gates, the tie and its net are ``dont_touch``, which keeps timing repair, hold repair and ``remove_buffers`` away. Spare flops are not, since the tree builder and the chain stitch cannot work on a ``dont_touch`` flop. The SLVT swaps of the ECO stage skip every ``spare_`` cell. A hold buffer may still go in front of a spare flop's ``SI`` like on any chain link. ``global_connect`` skips ``dont_touch`` cells, so each spare's supplies are joined when it is created. Every spare is placed FIXED, and its place is recorded in the database with it.
+
+Spare flops are taken off the clock while the tree is built and are then hung on the leaf net of the ungated tree whose nearest register lies nearest to them (``release_spare_clocks`` and ``hang_spare_clocks``), so no clock gate stands between them and ``clk``. Left on ``clk`` through the tree step, the spare flops spread over the whole core had pulled both levels' ungated trees out to every group: the top then took 1,750 hold buffers after the tree against 384, because five SRAM clocks fell behind their input registers (top runs 26 and 27), and the tile 738 against 626 (tile runs 15 and 16). At the top, 29 groups stand more than 25 um from any register: those of the south strip, most of the west and east strips' columns and three at the spine's ends. Their flops are reached from the register nearest to where the nearest corridor (the west or east strip, or a channel between tile columns) meets the spine, along that corridor, through clock buffers (``BUFx4``, LVT) at most 25 um apart (``SPARE_CLOCK_REPEAT``). The top's spares hang after the SRAM clocks and the column balance, and each such chain's first buffer is then moved up the tree a level at a time while its flops arrive more than 15 ps after the registers of the leaf it started from (``lift_spare_clocks``). Left unbuffered in release build 9, those leaf wires of up to 118 um gave a clock slew of 275 ps at the spare flops and a flat skew of 134.1 ps.
+
+The top's spare flops are stitched with the chains after the first global placement, in the lanes of the ungated branch, where nearly every top register lies. In the tile, most registers are behind clock gates and the ungated branch holds about 250, mostly near the south edge. Spare flops stitched in its lanes pulled those registers across the core in the timing-driven placement (626 hold buffers after the tree in tile run 16, against 548 without that pull in tile run 17), so the tile's spare flops join the chains after that placement (``SPARE_SPLICE``). Each group's pair goes in after the nearest ungated chain flop, between it and its successor (``splice_spare_flops``). Spliced so at the top, the far groups' flops followed spine registers 118 um away, and 57 of their links took hold buffers after the tree against 19 (top runs 28 and 27).
+
+Groups stand on a regular grid and are moved to the nearest free place for two rows, clear of tap cells, macros, halos and keep-outs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Keep-outs
+     - Every cell within
+   * - ``crd_tile``
+     - 5 by 5 at the centres of a square grid over the 79.38 um core (15.88 um pitch), each within 3 um of its point
+     - tap cells
+     - 12 um
+   * - ``crd_top``
+     - two rows along the spine 14.5 um either side of the trunk, 20 um apart from the centre of the west strip to that of the east strip; one group 6 um above the trunk in each spine gap between tile columns; a row along the south strip and columns down the west and east strips, about 30 um apart; each within 10 um of its point
+     - the trunk's band along the spine's centre (8 um), the trunk's turn at the northwest corner, 3 um beside each SRAM for its clock buffer, and 2 um along the core's edge for the port buffers
+     - 20 um, for the cells of the spine and of the west, east and south strips
+
+The top's north strip holds only the tie cells of the north tiles' boundary flags, and the channels between tile columns only a few repeaters. Neither is held to the reach.
+
+The floorplan and scan check (``scripts/check_floorplan.py``) reads the placed database in CI and both final databases in ``make signoff`` (``make floorplan-final``). It fails when a group is missing or incomplete, when a spare has the wrong cell type or has moved from its recorded place, when a spare gate or tie is not ``dont_touch``, when a spare connects to anything but its group's tie, the ungated ``clk``, its chain and its supplies, when a cell lies farther than the reach from a complete group, or when the spares are under 1% of the level's standard-cell area. ``make tile-floorplan-check-fails`` shows it failing on five kinds of damage to one group of the placed tile: a gate moved, a gate swapped to SLVT, a gate output connected to logic, a gate removed, and a flop's clock disconnected.
+
 Test
 ----
 

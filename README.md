@@ -6,6 +6,8 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 This is release 1.1, at commit 30cca43, which `git checkout 30cca43 && make signoff` rebuilds. Release 1.0 stays at commit b2be94c, which `git checkout b2be94c && make signoff` rebuilds (release build 5, `runs/release-01.rst`). The RTL and the bump map are frozen, and are the same in both releases.
 
+The main branch carries the spare cells of release 1.2, which is not signed off yet (`runs/release-04.rst`). Each tile has 25 groups of 15 spare cells on a 5 by 5 grid and the top 71 along the spine and the strips, each group with two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two buffers in RVT, two of the chains' own scan flops and a tie cell (the specification's section on spare cells). Release build 9, one `make signoff` from an empty build folder at commit 142b87b, gave SIGNOFF PASS at `crd_tile` (27 passed; setup +19.9 ps, hold +10.5 ps, 27,930 placed cells of which 375 are spares) and passed `floorplan-final`, `flat-timing`, `tile-budgets`, `slvt-share`, `ir-drop`, `power-groups`, `hold-census` (581 and 612 hold buffers), the netlist and four-state simulations, the views and the drop maps. It failed the top's sign-off on clock slew only (275 ps at a spare flop against 60 ps) and `clock-check` on skew (134.1 ps against 100 ps): 29 of the top's groups stand 26 to 118 um from any register, and their flops hung on leaf wires that long. Both misses stand in `signoff/pending`. Commit 383cc19 reaches those flops through clock buffers along the strips and channels between the tiles, and moves each such chain up the tree until its flops arrive with the registers near its start.
+
 Release 1.1 recovers the hold buffers of release 1.0, which the flow's 20 ps hold margin on estimates had put on most scan links (`runs/hold-01-census.rst`), and keeps every sign-off margin. Hold is repaired to 12 ps on estimates, an ECO stage buffers the endpoints that routing leaves under 10.5 ps and wins setup back by SLVT swaps in `func` at both levels, the tile's minimum input delays come from what the top measurably guarantees (`make tile-budgets`), and each SRAM clock pin has a buffer of its own on its column's tree. One `make signoff` from a clean checkout with an empty build folder at commit 30cca43, with the locked limits beside the checkout (release build 8, `runs/release-03.rst`), built both levels to GDS, gave SIGNOFF PASS at `crd_tile` (27 passed) and at `crd_top` (29 passed) with `lock` passing, and passed every own check and netlist simulation: `make signoff: 15 steps, 0 failed`, in 10,654 s. `signoff/pending` is empty. `signoff run --release` on build 8's databases, from the same checkout and each level with its own `--out`, then gave SIGNOFF PASS at both levels (28 and 30 passed), `lock` and `record` among them. Against release 1.0, from sign-off:
 
 | Figure | Release 1.0 (build 5, b2be94c) | Release 1.1 (build 8, 30cca43) |
@@ -66,7 +68,7 @@ The test command is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset simulation and its failing case, the tile input budget comparison on its passing and failing cases, takes the tile through synthesis, floorplan, scan and global placement with the flow's checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), runs the floorplan and scan target check (and sees it fail on `tests/cases/bad_floorplan_settings.mk`), writes the tile's views, takes the top through placement with the same checks, and runs `signoff run --early` on both placed databases. It ends with a line `N passed, N failed`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset simulation and its failing case, the tile input budget comparison on its passing and failing cases, takes the tile through synthesis, floorplan, scan and global placement with the flow's checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), runs the floorplan and scan target check, spare groups included (and sees it fail on `tests/cases/bad_floorplan_settings.mk` and on five kinds of damage to a spare group), sees the power split fail on its bad cases, writes the tile's views, takes the top through placement with the same checks, and runs `signoff run --early` on both placed databases. It ends with a line `N passed, N failed`.
 
 Other targets:
 
@@ -79,6 +81,8 @@ Other targets:
 | `make flat-timing`, `make clock-check`, `make slvt-share`, `make ir-drop` | the project's own checks across both levels, after both sign-off runs; `make own-checks-fails` shows each failing on a bad input |
 | `make tile-budgets` | the top's guarantee at each tile input group, flat at FF in both modes, against the tile SDC's minimum input delays; `make tile-budgets-fails` shows it failing on delays that no top meets |
 | `make hold-census` | every hold buffer of both routed levels, classed by the path it serves, with the worst path and the hold that routing took from each class |
+| `make floorplan-final` | the floorplan and scan check on both final databases, spare groups included (type, place, connections, reach, share); `make tile-floorplan-check-fails` shows it failing on a bad settings file and on five kinds of damage to a spare group |
+| `make power-groups` | each level's power at the workload by group of cells (clock network, registers, combinational logic, macros, spare cells), from its sign-off power run; `make power-groups-fails` shows it failing |
 | `make ir-maps` | pictures of the static drop at 1.25x per rail for the tile, the top and both together, from `make ir-drop`; `make ir-maps-fails` shows it stop on a broken report |
 | `make netlist-sim` | the whole chip's final netlist in Verilator, zero-delay: TAP, memory BIST through the TAP, scan shift through all chains; `make netlist-sim-fails` shows each failing |
 | `make four-state` | the RTL in Icarus from an unknown start, resets at their minimum lengths |
