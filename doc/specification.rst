@@ -567,7 +567,7 @@ A group is 15 cells and 1.852 um2 in two rows, 3.996 um wide: the gates below, t
 
 Gate outputs are left open, so no spare input floats and none toggles. The gates, the tie and its net are ``dont_touch``, which keeps timing repair, hold repair and ``remove_buffers`` away. Spare flops are not, since the tree builder and the chain stitch cannot work on a ``dont_touch`` flop. The SLVT swaps of the ECO stage skip every ``spare_`` cell. A hold buffer may still go in front of a spare flop's ``SI`` like on any chain link. ``global_connect`` skips ``dont_touch`` cells, so each spare's supplies are joined when it is created. Every spare is placed FIXED, and its place is recorded in the database with it.
 
-Spare flops are taken off the clock while the tree is built and are then hung on the leaf net of the ungated tree whose nearest register lies nearest to them (``release_spare_clocks`` and ``hang_spare_clocks``), so no clock gate stands between them and ``clk``. Left on ``clk`` through the tree step, the spare flops spread over the whole core had pulled both levels' ungated trees out to every group: the top then took 1,750 hold buffers after the tree against 384, because five SRAM clocks fell behind their input registers (top runs 26 and 27), and the tile 738 against 626 (tile runs 15 and 16). At the top, 29 groups stand more than 25 um from any register: those of the south strip, most of the west and east strips' columns and three at the spine's ends. Their flops are reached from the register nearest to where the nearest corridor (the west or east strip, or a channel between tile columns) meets the spine, along that corridor, through clock buffers (``BUFx4``, LVT) at most 25 um apart (``SPARE_CLOCK_REPEAT``). The top's spares hang after the SRAM clocks and the column balance, and each such chain's first buffer is then moved up the tree a level at a time while its flops arrive more than 15 ps after the registers of the leaf it started from (``lift_spare_clocks``). Left unbuffered in release build 9, those leaf wires of up to 118 um gave a clock slew of 275 ps at the spare flops and a flat skew of 134.1 ps.
+Spare flops are taken off the clock while the tree is built and are then hung on the leaf net of the ungated tree whose nearest register lies nearest to them (``release_spare_clocks`` and ``hang_spare_clocks``), so no clock gate stands between them and ``clk``. Left on ``clk`` through the tree step, the spare flops spread over the whole core had pulled both levels' ungated trees out to every group: the top then took 1,750 hold buffers after the tree against 384, because five SRAM clocks fell behind their input registers (top runs 26 and 27), and the tile 738 against 626 (tile runs 15 and 16). At the top, 29 groups stand more than 25 um from any register: those of the south strip, most of the west and east strips' columns and three at the spine's ends. Their flops are reached from the register nearest to where the nearest corridor (the west or east strip, or a channel between tile columns) meets the spine, along that corridor, through clock buffers (``BUFx4``, LVT) at most 25 um apart (``SPARE_CLOCK_REPEAT``). The top's spares hang after the SRAM clocks and the column balance, and each such chain's first buffer is then moved up the tree a level at a time, to beside the driver of the net it takes, while its flops arrive more than 15 ps after the registers of the leaf it started from (``lift_spare_clocks``). Left unbuffered in release build 9, those leaf wires of up to 118 um gave a clock slew of 275 ps at the spare flops and a flat skew of 134.1 ps. A chain of one buffer loses its midpoint when that buffer moves up the tree, and the flops of group ``e3`` then saw 71.6 ps of clock slew in top run 31, over the 60 ps limit, which is open.
 
 The top's spare flops are stitched with the chains after the first global placement, in the lanes of the ungated branch, where nearly every top register lies. In the tile, most registers are behind clock gates and the ungated branch holds about 250, mostly near the south edge. Spare flops stitched in its lanes pulled those registers across the core in the timing-driven placement (626 hold buffers after the tree in tile run 16, against 548 without that pull in tile run 17), so the tile's spare flops join the chains after that placement (``SPARE_SPLICE``). Each group's pair goes in after the nearest ungated chain flop, between it and its successor (``splice_spare_flops``). Spliced so at the top, the far groups' flops followed spine registers 118 um away, and 57 of their links took hold buffers after the tree against 19 (top runs 28 and 27).
 

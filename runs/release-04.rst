@@ -202,3 +202,51 @@ The build ended ``make signoff: 17 steps, 2 failed`` after 9,604 s: ``top-signof
 ``clock-check``'s flat arrivals put the top's latest sink at 592.1 ps against a mean of 491.6 ps, and the tiles' flops between 458.0 and 521.2 ps. Every bus between the levels kept at least +201.8 ps of setup and +27.4 ps of hold flat, and the flag paths at least +513.6 ps and +67.5 ps. The least tile input budget margin was 11.8 ps (``cfg_seed``). The tile's chains hold 1,259 to 1,263 flops and the top's 1,469 and 1,468, and ``make netlist-sim`` shifted all 34, spare flops included.
 
 ``make hold-census`` counted 581 hold buffers in the tile and 612 at the top (540 and 508 in release 1.1), every one a ``BUFx2`` named by the flow, none of them a spare. In the tile, 317 sit on scan links (291), 147 at ``hist_old_*`` (122) and 32 at the flag inputs (44); 13 of the 581 lie on paths that start or end at a spare flop. At the top, 400 sit on scan links (252) and 190 at the SRAMs' inputs (235), and 84 lie on paths to or from a spare flop, most of them at the far groups, whose clocks arrived late. The buffer tables are ``build/hold_census/*_buffers.tsv``.
+
+Clock chains to the far spare flops
+-----------------------------------
+
+The fix went through three trials of the top, each from an empty top build on release build 9's tile views.
+
+- b7350c1 gave each far group (more than 25 um from any register) a chain of ``BUFx4`` clock buffers at most 25 um apart, from the register nearest to where the nearest corridor (the west or east strip, or a channel between tile columns) meets the spine, down that corridor, hung on that register's leaf. It was stopped before the tree step, because such a chain adds its own delay (five buffers for the south strip) to a leaf's, and release build 9's ``clock-check`` had by then shown 134.1 ps of skew from the same late flops.
+- 08b276b started each chain as many tree levels above the leaf as it had buffers, before the SRAM clocks were hung. Top run 30 was stopped after the tree: ``Inserted 933 hold buffers``, and tile 7's SRAM clock fell to 89.0 ps behind its input registers, because the chains on upper nets changed the arrivals that the SRAM step reads.
+- 383cc19 hung the spare flops after the SRAM clocks and the column balance, then moved each chain's first buffer up the tree while its flops arrived more than 15 ps after the leaf's registers. Every SRAM clock stayed at least 49.1 ps ahead, and the latest spare flop came 21.2 ps after its leaf's registers, but the resizer took 888 hold buffers after the tree (101 at register ``D`` pins and most of the rest at gate inputs), because each lifted buffer stayed where the chain had put it and hung a long wire on an upper net, which delayed every register below that net. That trial was stopped after the tree too.
+- 3ca5d8a moves the first buffer with its net, to beside the net's driver. Top run 31:
+
+.. code-block:: text
+
+    spares: 142 spare flops hung on the ungated tree of clk, the farthest 117.8 um from a register of its net, with 102 clock buffers
+    spares: 28 far clock chains moved up the tree, the latest spare flop 16.9 ps after its leaf's registers
+    [INFO RSZ-0032] Inserted 391 hold buffers.
+
+The ECO stage closed in one round:
+
+.. code-block:: text
+
+    eco: routed setup 38.1 ps hold 4.2 ps
+    eco: round 1 put 130 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 1 setup 40.6 ps hold 11.5 ps
+    eco: func setup 39.3 ps hold 11.0 ps
+
+With release build 9's tile, the own checks that read both levels gave:
+
+.. code-block:: text
+
+    PASS clock-check: insertion 526.2 ps (limit 595.0), skew 67.8 ps (limit 100.0), clk at SS in func
+    PASS flat-timing: setup 39.9 ps (limit 10.0), hold 11.4 ps (limit 10.0), over slow func, slow shift, fast func, fast shift
+
+and ``make hold-census`` counted 548 hold buffers at the top (612 in build 9, 508 in release 1.1), 334 on scan links inside a branch, 188 at the SRAMs' inputs, and 39 on paths to or from a spare flop (84 in build 9). These two checks ran on the flow's own extraction, before sign-off's run had written its parasitics.
+
+Sign-off's whole run on top run 31 (``-j 10``, without ``--record``, from a checkout at 3ca5d8a) still failed ``clocks``, on two pins:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed, 180 s
+            fail slew/func/TT: 71.586 ps (at most 60), spare_e3_flop_1/CLK; 2 of 3011 pins over
+
+Group ``e3`` stands 41 um from its nearest register, so its chain had a single buffer, half way. Moving that buffer up the tree to beside its new net's driver left the whole way to the flops to the one buffer's output, which no step repairs. A chain must keep a buffer within 25 um of its flops when its first buffer moves, and the move should then measure the arrival with the extra buffer. That change was not made or run in this session.
+
+Open
+----
+
+Release 1.2 is not released. Release build 9 (142b87b) signed off the tile with its spares and missed the top's clock slew and the flat skew. At 3ca5d8a the top's skew, insertion, flat timing and hold-buffer count pass in top run 31, and the clock slew misses its 60 ps limit at two spare flop clock pins (71.6 ps). No build from an empty folder has run at 3ca5d8a, and no ``signoff run --release`` has been made on release 1.2. The tile's figures rest on release build 9 alone.

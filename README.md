@@ -6,7 +6,7 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 This is release 1.1, at commit 30cca43, which `git checkout 30cca43 && make signoff` rebuilds. Release 1.0 stays at commit b2be94c, which `git checkout b2be94c && make signoff` rebuilds (release build 5, `runs/release-01.rst`). The RTL and the bump map are frozen, and are the same in both releases.
 
-The main branch carries the spare cells of release 1.2, which is not signed off yet (`runs/release-04.rst`). Each tile has 25 groups of 15 spare cells on a 5 by 5 grid and the top 71 along the spine and the strips, each group with two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two buffers in RVT, two of the chains' own scan flops and a tie cell (the specification's section on spare cells). Release build 9, one `make signoff` from an empty build folder at commit 142b87b, gave SIGNOFF PASS at `crd_tile` (27 passed; setup +19.9 ps, hold +10.5 ps, 27,930 placed cells of which 375 are spares) and passed `floorplan-final`, `flat-timing`, `tile-budgets`, `slvt-share`, `ir-drop`, `power-groups`, `hold-census` (581 and 612 hold buffers), the netlist and four-state simulations, the views and the drop maps. It failed the top's sign-off on clock slew only (275 ps at a spare flop against 60 ps) and `clock-check` on skew (134.1 ps against 100 ps): 29 of the top's groups stand 26 to 118 um from any register, and their flops hung on leaf wires that long. Both misses stand in `signoff/pending`. Commit 383cc19 reaches those flops through clock buffers along the strips and channels between the tiles, and moves each such chain up the tree until its flops arrive with the registers near its start.
+The main branch carries the spare cells of release 1.2, which is not signed off yet (`runs/release-04.rst`). Each tile has 25 groups of 15 spare cells on a 5 by 5 grid and the top 71 along the spine and the strips, each group with two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two buffers in RVT, two of the chains' own scan flops and a tie cell (the specification's section on spare cells). Release build 9, one `make signoff` from an empty build folder at commit 142b87b, gave SIGNOFF PASS at `crd_tile` (27 passed; setup +19.9 ps, hold +10.5 ps, 27,930 placed cells of which 375 are spares) and passed `floorplan-final`, `flat-timing`, `tile-budgets`, `slvt-share`, `ir-drop`, `power-groups`, `hold-census` (581 and 612 hold buffers), the netlist and four-state simulations, the views and the drop maps. It failed the top's sign-off on clock slew only (275 ps at a spare flop against 60 ps) and `clock-check` on skew (134.1 ps against 100 ps): 29 of the top's groups stand 26 to 118 um from any register, and their flops hung on leaf wires that long. Commit 3ca5d8a reaches those flops through clock buffers along the strips and the channels between the tiles and moves each such chain up the tree until its flops arrive with the registers near its start. On release build 9's tile, its top (top run 31) passed `clock-check` (insertion 526.2 ps, skew 67.8 ps) and `flat-timing` (+39.9 ps, +11.4 ps) with 548 hold buffers, but sign-off's clock slew still read 71.6 ps at two spare flop clock pins, which `signoff/pending` lists. Release 1.2 needs that fixed and one `make signoff` from an empty build folder.
 
 Release 1.1 recovers the hold buffers of release 1.0, which the flow's 20 ps hold margin on estimates had put on most scan links (`runs/hold-01-census.rst`), and keeps every sign-off margin. Hold is repaired to 12 ps on estimates, an ECO stage buffers the endpoints that routing leaves under 10.5 ps and wins setup back by SLVT swaps in `func` at both levels, the tile's minimum input delays come from what the top measurably guarantees (`make tile-budgets`), and each SRAM clock pin has a buffer of its own on its column's tree. One `make signoff` from a clean checkout with an empty build folder at commit 30cca43, with the locked limits beside the checkout (release build 8, `runs/release-03.rst`), built both levels to GDS, gave SIGNOFF PASS at `crd_tile` (27 passed) and at `crd_top` (29 passed) with `lock` passing, and passed every own check and netlist simulation: `make signoff: 15 steps, 0 failed`, in 10,654 s. `signoff/pending` is empty. `signoff run --release` on build 8's databases, from the same checkout and each level with its own `--out`, then gave SIGNOFF PASS at both levels (28 and 30 passed), `lock` and `record` among them. Against release 1.0, from sign-off:
 
