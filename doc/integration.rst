@@ -178,4 +178,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release 1.1 is release build 8, one ``make signoff`` from an empty build folder at commit 30cca43 with the locked limits beside the checkout. It passed sign-off at both levels and every own check, and ``signoff run --release`` on its databases passed at both levels (``runs/release-03.rst``). Release 1.0 (release build 5, commit b2be94c) had passed sign-off, every own check and the release runs too (``runs/release-01.rst``). Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release 1.1 is release build 8, one ``make signoff`` from an empty build folder at commit 30cca43 with the locked limits beside the checkout. It passed sign-off at both levels and every own check, and ``signoff run --release`` on its databases passed at both levels (``runs/release-03.rst``). Release 1.0 (release build 5, commit b2be94c) had passed sign-off, every own check and the release runs too (``runs/release-01.rst``). The spare cells on the main branch belong to release 1.2, which is not signed off: its release build 9 signed off the tile and missed the top's clock slew and flat skew at the far spare flops, and a later trial of the top still missed the clock slew at two spare flop pins (``runs/release-04.rst``). Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
