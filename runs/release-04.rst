@@ -237,12 +237,13 @@ With release build 9's tile, the own checks that read both levels gave:
 
 and ``make hold-census`` counted 548 hold buffers at the top (612 in build 9, 508 in release 1.1), 334 on scan links inside a branch, 188 at the SRAMs' inputs, and 39 on paths to or from a spare flop (84 in build 9). These two checks ran on the flow's own extraction, before sign-off's run had written its parasitics.
 
-Sign-off's whole run on top run 31 (``-j 10``, without ``--record``, from a checkout at 3ca5d8a) still failed ``clocks``, on two pins:
+Sign-off's whole run on top run 31 (``-j 10``, without ``--record``, from a checkout at 3ca5d8a) passed 28 checks, with setup +39.9 ps, hold +11.0 ps, 2,147.6 um2 of cells and 69.23 mW at the workload. It failed ``record``, whose figures are still release 1.1's (power 2.7% over them, timed endpoints and wire length over too, from the spares), and ``clocks``, on two pins:
 
 .. code-block:: text
 
     FAIL  clocks       14 of 16 items passed, 180 s
             fail slew/func/TT: 71.586 ps (at most 60), spare_e3_flop_1/CLK; 2 of 3011 pins over
+    SIGNOFF FAIL crd_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
 
 Group ``e3`` stands 41 um from its nearest register, so its chain had a single buffer, half way. Moving that buffer up the tree to beside its new net's driver left the whole way to the flops to the one buffer's output, which no step repairs. A chain must keep a buffer within 25 um of its flops when its first buffer moves, and the move should then measure the arrival with the extra buffer. That change was not made or run in this session.
 
