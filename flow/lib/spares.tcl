@@ -469,11 +469,15 @@ proc spare_net_driver {net} {
 # while the flops stay more than tolerance ps after those registers, and the
 # level that comes nearest is kept. Left where it stood, the buffer hung a long
 # wire on each upper net, which delayed every register below it and took 888
-# hold buffers after the top's tree. This needs the level's arrival proc and
+# hold buffers after the top's tree. A chain of one buffer keeps that buffer
+# beside its flops and gets a new first buffer, clk_spare_<label>_0, to move:
+# moved itself, it left a 70 um wire on the flops' clock pins and a slew of
+# 71.6 ps there (top run 31). This needs the level's arrival proc and
 # propagated clocks
 proc lift_spare_clocks {tolerance} {
   set block [ord::get_db_block]
   set lifted 0
+  set added 0
   set worst 0.0
   foreach inst [$block getInsts] {
     if {![regexp {^clk_spare_(.+)_1$} [$inst getName] -> label]} {
@@ -481,6 +485,30 @@ proc lift_spare_clocks {tolerance} {
     }
     set input [$inst findITerm A]
     set leaf [$input getNet]
+    if {$leaf eq "NULL"} {
+      continue
+    }
+    set last [expr {[$block findInst clk_spare_${label}_2] eq "NULL"}]
+    if {$last} {
+      set master [$inst getMaster]
+      set name clk_spare_${label}_0
+      set first [odb::dbInst_create $block $master $name]
+      set between [odb::dbNet_create $block ${name}_net]
+      $between setSigType CLOCK
+      $input disconnect
+      $input connect $between
+      [$first findITerm A] connect $leaf
+      [$first findITerm Y] connect $between
+      foreach pin {VDD VSS} {
+        [$first findITerm $pin] connect [$block findNet $pin]
+      }
+      $first setLocation {*}[$inst getLocation]
+      $first setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set inst $first
+      set input [$inst findITerm A]
+      incr added
+    }
     set registers {}
     foreach iterm [$leaf getITerms] {
       if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![string match spare_* [[$iterm getInst] getName]]} {
@@ -527,11 +555,21 @@ proc lift_spare_clocks {tolerance} {
     }
     if {[lindex $best 1] ne $leaf} {
       incr lifted
+    } elseif {$last} {
+      # not moved: the new first buffer only added delay
+      set output [[$inst findITerm Y] getNet]
+      set kept [$block findInst clk_spare_${label}_1]
+      [$kept findITerm A] disconnect
+      [$kept findITerm A] connect $leaf
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr added -1
+      estimate_parasitics -placement
     }
     set worst [expr {max($worst, [arrival $clock] - $target)}]
   }
-  puts [format "spares: %d far clock chains moved up the tree, the latest spare flop %.1f ps after its leaf's registers" \
-    $lifted $worst]
+  puts [format "spares: %d far clock chains moved up the tree, %d of them of one buffer with a new first buffer, the latest spare flop %.1f ps after its leaf's registers" \
+    $lifted $added $worst]
 }
 
 # each group's two flops go into the chain after the ungated chain flop nearest
