@@ -155,6 +155,6 @@ The plan to add spare cells to both levels had the same kind of review before wo
      - Spare flops hang on a leaf of the ungated tree. At the top they are stitched in the lanes of the ungated branch, because the stitch orders each strip branch by branch. In the tile they follow the nearest ungated chain flop, spliced in after the timing-driven placement. The hold census classes their links with the rest.
      - ``make hold-census`` on release 1.2.
 
-Release build 9 (``runs/release-04.rst``) ran every row's check. ``make floorplan-final`` passed on both final databases, and sign-off's ``grid``, ``lvs``, ``structure``, ``equiv``, ``rtl`` and ``gatesim`` passed at both levels with no ``[[allow]]`` entry. ``make hold-census`` put 13 of the tile's 581 hold buffers and 84 of the top's 612 on paths to or from a spare flop, most of the top's at far groups whose clocks arrived late, which the top's clock chains to those groups now address.
+Release build 10 (commit e2007b6, ``runs/release-04.rst``), the build of release 1.2, ran every row's check. ``make floorplan-final`` passed on both final databases, sign-off passed at both levels, and its ``grid``, ``lvs``, ``structure``, ``equiv``, ``rtl`` and ``gatesim`` passed with no ``[[allow]]`` entry. ``make hold-census`` put 13 of the tile's 581 hold buffers and 34 of the top's 548 on paths to or from a spare flop. README's size rows give the placed counts without the spares against the estimates and the spares beside them. Release build 9 (commit 142b87b) had run the same checks, and its top had missed the clock slew at the far spare flops; 84 of its 612 top hold buffers were on such paths, most of them at the far groups, whose clocks arrived late.
 
 The review also worked these through and found them consistent: the spares move neither outline goal, a 5 by 5 grid on the tile's 79.38 um core puts every point within 11.2 um of a grid point, 25 groups are about 1.1% of the tile's cell area, the chains gain 50 flops a tile and stay far under 2,000, the stitch and both chain tracers take scan flops of any flavour, and the spares add only leakage and clock-pin power against drop limits with room.

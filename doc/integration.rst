@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Yerington-CRD is delivered as one hardened block, ``crd_top``, which contains eight hardened ``crd_tile`` blocks and eight ``fakeram_256x64`` SRAMs. It sits on the front-end die between the readout link PHY and the die-to-die PHY. This chapter gives what chip integration needs to place, supply, clock, test and time the block. The port behaviour is specified in the interface chapter, and the structure in the specification. Measured figures come from release build 8, the build of release 1.1 (``make signoff`` from an empty build folder at commit 30cca43, record ``runs/release-03.rst``; top run 25 on tile run 14) unless a figure names another run.
+Yerington-CRD is delivered as one hardened block, ``crd_top``, which contains eight hardened ``crd_tile`` blocks and eight ``fakeram_256x64`` SRAMs. It sits on the front-end die between the readout link PHY and the die-to-die PHY. This chapter gives what chip integration needs to place, supply, clock, test and time the block. The port behaviour is specified in the interface chapter, and the structure in the specification. Measured figures come from release build 10, the build of release 1.2 (``make signoff`` from an empty build folder at commit e2007b6, record ``runs/release-04.rst``; top run 33 on tile run 19) unless a figure names another run.
 
 Views
 -----
@@ -33,7 +33,7 @@ Views
      - ``crd_top_func.sdc``, ``crd_top_shift.sdc``
      - ``crd_tile_func.sdc``, ``crd_tile_shift.sdc``
 
-Each Liberty view is written in a session of its own with only that corner's libraries loaded, and without a driving cell on the inputs. The ASAP7 extraction rules have one process corner, so each level's SPEF holds for all three corners. The SRAM has a typical Liberty model only, so every timing figure through an SRAM is an estimate, derated by 10% at the slow corner. ``make signoff`` builds the views as its ``views`` step, which passed in release build 8.
+Each Liberty view is written in a session of its own with only that corner's libraries loaded, and without a driving cell on the inputs. The ASAP7 extraction rules have one process corner, so each level's SPEF holds for all three corners. The SRAM has a typical Liberty model only, so every timing figure through an SRAM is an estimate, derated by 10% at the slow corner. ``make signoff`` builds the views as its ``views`` step, which passed in release build 10.
 
 Placement on the die
 --------------------
@@ -84,7 +84,7 @@ Clock
 
 ``clk`` is the link word clock, 1.0 GHz in mission mode and 100 MHz in scan shift, on one pin. ``tck`` runs at up to 25 MHz and is asynchronous to ``clk``. The clock trunk and the balancing of the top's registers to the tiles' flops are described in the specification's clocking section.
 
-Measured on the routed layout of release 1.1 (release build 8, top run 25 on tile run 14):
+Measured on the routed layout of release 1.2 (release build 10, top run 33 on tile run 19):
 
 .. list-table::
    :header-rows: 1
@@ -93,20 +93,20 @@ Measured on the routed layout of release 1.1 (release build 8, top run 25 on til
      - Value
      - Source
    * - Insertion from the ``clk`` pin, flat, SS, func
-     - top flops 457.6 to 524.4 ps (mean 497.9), tile flops 481.1 to 526.6 ps (means 502.4 to 507.5 by tile), SRAM clock pins 424.3 to 449.9 ps
+     - top flops 466.0 to 524.9 ps (mean 497.4), tile flops 458.1 to 520.7 ps (means 497.8 to 502.0 by tile), SRAM clock pins 421.9 to 452.9 ps
      - ``make clock-check``
    * - Die-wide skew, flat, SS
-     - 69.0 ps
+     - 66.8 ps
      - ``make clock-check``
    * - The top's clock arrival for ``clk``, from which the port budgets count
-     - 465.4 ps at SS, 350.2 ps at TT, 284.1 ps at FF
+     - 464.6 ps at SS, 348.7 ps at TT, 282.6 ps at FF
      - top sign-off (``clock_arrival_clk_func_*``)
    * - Spread of the port registers' clock arrival
-     - 25.3 ps (limit 50 ps)
+     - 23.3 ps (limit 50 ps)
      - top sign-off (``port_skew_ns``)
    * - Insertion inside a tile, from its ``clk`` pin
-     - 268.4 ps at SS, skew 36.9 ps
-     - tile sign-off, tile run 14
+     - 269.2 ps at SS, skew 57.7 ps
+     - tile sign-off, tile run 19
 
 The readout PHY's elastic buffer sees the stream registers clocked about 465 ps (SS) after the ``clk`` pin, and the spread above around that figure.
 
@@ -132,12 +132,12 @@ Port timing
      - 5 ns in scan shift
      - ``clk`` at 100 MHz
 
-Budgets are taken from the mean clock arrival at the port registers, as the SDC of each mode states. The uncertainty is 30 ps for setup and 8 ps for hold. In release build 8 every port path met its budget within the top's worst slack of +43.4 ps (setup, SS) and +11.0 ps (hold, FF), in both modes; the worst setup path is the input ``ev_data[31]`` to station 0's ``bus_data[28]`` register, and the worst hold path ``ev_data[26]`` to station 0's ``evb_south[6]`` register.
+Budgets are taken from the mean clock arrival at the port registers, as the SDC of each mode states. The uncertainty is 30 ps for setup and 8 ps for hold. In release build 10 every port path met its budget within the top's worst slack of +33.7 ps (setup, SS) and +11.7 ps (hold, FF), in both modes; the worst setup path is the input ``ev_valid`` to station 0's ``evb_config[11]`` register. The top's worst hold path is a scan link inside the top, from a spare flop; sign-off's report names no port's worst hold path apart from it, and none was read (release build 8's was ``ev_data[26]`` to station 0's ``evb_south[6]`` register).
 
 Resets
 ------
 
-``rst_n`` is the link reset, shared with both PHYs, which restart their streams at a packet boundary. It is asserted asynchronously, must stay low for at least 2 ``clk`` cycles, and is released through a two-flop synchronizer. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, and both streams are idle until 8 cycles after ``rst_n`` rises. ``trst_n`` resets the TAP alone and must stay low for at least 1 ``tck`` cycle; five ``tck`` cycles with ``tms`` at 1 do the same. The resets may overlap in any order. The interface chapter gives what each one clears. ``make four-state`` starts the RTL from unknown values and applies the resets at these minimum lengths in three orders; in release build 8 it found all 80 observed signals known after reset.
+``rst_n`` is the link reset, shared with both PHYs, which restart their streams at a packet boundary. It is asserted asynchronously, must stay low for at least 2 ``clk`` cycles, and is released through a two-flop synchronizer. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, and both streams are idle until 8 cycles after ``rst_n`` rises. ``trst_n`` resets the TAP alone and must stay low for at least 1 ``tck`` cycle; five ``tck`` cycles with ``tms`` at 1 do the same. The resets may overlap in any order. The interface chapter gives what each one clears. ``make four-state`` starts the RTL from unknown values and applies the resets at these minimum lengths in three orders; in release build 10 it found all 80 observed signals known after reset.
 
 Test
 ----
@@ -150,25 +150,25 @@ Memory BIST tests all eight SRAMs in parallel with March C-:
 2. Load MBIST_STATUS and capture ``{fail[7:0], done}`` until ``done`` reads 1. The test takes 2,560 ``clk`` cycles and a few of pipeline, after the rounds already taken have left. The ``clk`` function is held in reset with ``ev_ready`` low meanwhile.
 3. A pass reads every fail bit 0. Tile t's SRAM is fail bit t.
 
-On release build 8's final netlists (``make netlist-sim``, zero-delay, SRAMs from the project's behavioural model), a run read ``done`` after 5 polls, held ``ev_ready`` low for 2,569 ``clk`` cycles and ended 3,440 cycles after the start write, with every fail bit 0; with one stuck-at-0 cell put into tile 5's SRAM model, it read fail bit 5 alone.
+On release build 10's final netlists (``make netlist-sim``, zero-delay, SRAMs from the project's behavioural model), a run read ``done`` after 5 polls, held ``ev_ready`` low for 2,569 ``clk`` cycles and ended 3,440 cycles after the start write, with every fail bit 0; with one stuck-at-0 cell put into tile 5's SRAM model, it read fail bit 5 alone.
 
-Scan uses 34 chains: four in each tile t on ``scan_in[4*t+3:4*t]`` and ``scan_out[4*t+3:4*t]``, and two in the top on bits 33 and 32. Chains invert at every flop, because ASAP7 scan flops have only an inverted output. To enter scan, load SCAN_MODE through the TAP, which enables ``scan_en`` and lets ``rst_n`` reach the registers directly. Shift at 100 MHz on ``clk`` with ``scan_en`` high. The tile chains hold 1,247 or 1,246 flops and the top's 1,398 and 1,397; the longest needs 1,398 shifts. ``make netlist-sim`` shifted a pattern through all 34 chains at 10 ns on release build 8's final netlists (zero-delay), and saw no chain shift without SCAN_MODE.
+Scan uses 34 chains: four in each tile t on ``scan_in[4*t+3:4*t]`` and ``scan_out[4*t+3:4*t]``, and two in the top on bits 33 and 32. Chains invert at every flop, because ASAP7 scan flops have only an inverted output. To enter scan, load SCAN_MODE through the TAP, which enables ``scan_en`` and lets ``rst_n`` reach the registers directly. Shift at 100 MHz on ``clk`` with ``scan_en`` high. The tile chains hold 1,256 to 1,263 flops and the top's 1,469 and 1,468, spare flops included; the longest needs 1,469 shifts. ``make netlist-sim`` shifted a pattern through all 34 chains at 10 ns on release build 10's final netlists (zero-delay), and saw no chain shift without SCAN_MODE.
 
 Spare cells
 -----------
 
 Both levels carry spare cells for changes of function in metal alone: 25 groups in each tile on a 5 by 5 grid and 71 at the top along the spine, the strips and the spine's gaps between tile columns. The specification's section on spare cells gives the group, the grid and the rules that the floorplan and scan check holds. Every spare is named ``spare_<group>_<cell>``, for example ``spare_r2c3_aoi22`` in a tile or ``spare_s7_flop_0`` at the top, so a change can pick the group nearest to its logic by name and place.
 
-Each group has two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two BUFx2 in RVT, two scan flops (``SDFHx1``, LVT) and a tie cell. Every gate input and both flops' ``D`` are on the group's tie net ``spare_<group>_low``, and gate outputs are open. The spare flops are on the ungated clock tree and on the scan chains already, with ``D`` tied low, so a register used later needs no change to the tree or to the chains, and its ``QN`` keeps driving the next flop's ``SI`` beside the new logic. The gates, the tie cell and the tie net are ``dont_touch``, which must be lifted for the pins that a change reconnects.
+Each group has two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two BUFx2 in RVT, two scan flops (``SDFHx1``, LVT) and a tie cell. Every gate input and both flops' ``D`` are on the group's tie net ``spare_<group>_low``, and gate outputs are open. The spare flops are on the ungated clock tree and on the scan chains already, with ``D`` tied low, so a register used later needs no change to the tree or to the chains, and its ``QN`` keeps driving the next flop's ``SI`` beside the new logic. The gates, the tie cell and the tie net are ``dont_touch``, which must be lifted for the pins that a change reconnects. The top's far groups, in the south strip, down the west and east strips and at the spine's ends, are clocked through chains of ``BUFx4`` clock buffers named ``clk_spare_<group>_<n>`` along the strips and the channels between tile columns; a spare flop used there keeps that clock.
 
 A metal-only change on a final database follows the flow's incremental routing: ``global_route -start_incremental``, reconnect the spare pins (each input taken off the tie net and put on its new net), remove the wires of every net touched with ``odb::dbWire_destroy``, ``global_route -end_incremental``, then ``detailed_route``. The result is written as the final database of its own flow variant and reported and streamed from there. Base layers stay as they are only if no cell is added, moved or resized, so any buffering that the change needs must come from the spare ``BUFx2`` cells.
 
 Power
 -----
 
-Sign-off's ``power`` check on release build 8 gives 67.4 mW at TT for the sustained workload's activity, from a simulation without cell delays (glitch power left out). Of that, 60.9 mW is in the macros: the eight tiles at 2.79 mW each from the tile's own run (22.3 mW), and 38.6 mW for the eight SRAMs, which rests only on their typical Liberty model and the 2 mW each that the configuration adds, and is an estimate. The top's own cells take 6.5 mW. ``make ir-drop`` takes 49.2 mW for the whole block on its own basis (each SRAM at 2 mW, each tile copy at its own power from the workload, 3.317 to 3.329 mW), and the specification's power section gives the drop figures and the maps.
+Sign-off's ``power`` check on release build 10 (release 1.2) gives 69.24 mW at TT for the sustained workload's activity, from a simulation without cell delays (glitch power left out). Of that, 61.95 mW is in the macros: the eight tiles at 2.921 mW each from the tile's own run (23.37 mW), and 38.58 mW for the eight SRAMs, which rests only on their typical Liberty model and the 2 mW each that the configuration adds, and is an estimate. The top's own cells take 7.30 mW. ``make ir-drop`` takes 51.4 mW for the whole block on its own basis (each SRAM at 2 mW, each tile copy at its own power from the workload, 3.482 to 3.494 mW), and the specification's power section gives the drop figures and the maps.
 
-Release build 9 (commit 142b87b, with the spare cells) read 68.82 mW at the same workload, 2.921 mW a tile. Split by group of cells (``make power-groups``), a tile draws 1.280 mW in its clock network, 1.168 mW in registers, 0.409 mW in combinational logic and 0.063 mW in spare cells; the top's own cells draw 3.402, 2.943, 0.335 and 0.193 mW, and its macros 61.946 mW. Release build 9's top is not signed off (clock slew at its far spare flops), but its power run passed.
+Split by group of cells (``make power-groups``), a tile draws 1.280 mW in its clock network, 1.168 mW in registers, 0.409 mW in combinational logic and 0.063 mW in spare cells; the top's own cells draw 3.840, 2.942, 0.337 and 0.179 mW, and its macros 61.946 mW. The spares and the clock buffers that reach them cost the chip 1.84 mW (2.7%) against release 1.1 (67.40 mW in release build 8), nearly all of it clock power.
 
 Figures that are estimates
 --------------------------
@@ -178,4 +178,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release 1.1 is release build 8, one ``make signoff`` from an empty build folder at commit 30cca43 with the locked limits beside the checkout. It passed sign-off at both levels and every own check, and ``signoff run --release`` on its databases passed at both levels (``runs/release-03.rst``). Release 1.0 (release build 5, commit b2be94c) had passed sign-off, every own check and the release runs too (``runs/release-01.rst``). The spare cells on the main branch belong to release 1.2, which is not signed off: its release build 9 signed off the tile and missed the top's clock slew and flat skew at the far spare flops, and a later trial of the top still missed the clock slew at two spare flop pins (``runs/release-04.rst``). Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release 1.2, the current release, with the spare cells, is release build 10, one ``make signoff`` from an empty build folder at commit e2007b6 with the locked limits beside the checkout: SIGNOFF PASS at both levels, every own check passed, and ``signoff run --release`` on its databases passed at both levels (``runs/release-04.rst``). Release 1.1 (release build 8, commit 30cca43, ``runs/release-03.rst``) and release 1.0 (release build 5, commit b2be94c, ``runs/release-01.rst``) had passed sign-off, every own check and the release runs too. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.

@@ -354,7 +354,7 @@ The top guarantees a minimum delay at each tile input, counted like the tile's o
      - 42.1 (``scan_in``)
      - 0
 
-``make tile-budgets`` measures the guarantee on every build and fails where any input group gets less than the tile's SDC assumes. In release build 8 (release 1.1) every group got at least 12.4 ps more than its minimum input delay, the least being ``cfg_grow`` (42.4 ps against 30 ps). ``make flat-timing`` holds every path between the levels, flags included, to the 10 ps hold margin at FF. The column balance keeps its aim at the tiles' slowest flop. Aiming the top's registers earlier would take the hold buffers off the buses from the tiles at the top (166 in release 1.0) but shorten every guarantee above, whose buffers would then go into all eight tile copies.
+``make tile-budgets`` measures the guarantee on every build and fails where any input group gets less than the tile's SDC assumes. In release build 10 (release 1.2) every group got at least 16.9 ps more than its minimum input delay, the least being ``evb_valid`` (61.9 ps against 45 ps); in release build 8 (release 1.1) the least was 12.4 ps, at ``cfg_grow``. ``make flat-timing`` holds every path between the levels, flags included, to the 10 ps hold margin at FF. The column balance keeps its aim at the tiles' slowest flop. Aiming the top's registers earlier would take the hold buffers off the buses from the tiles at the top (166 in release 1.0) but shorten every guarantee above, whose buffers would then go into all eight tile copies.
 
 ``tck`` is a separate tree from the south edge to the TAP. The memory BIST start crosses from ``tck`` to ``clk`` through a two-flop synchronizer, and done and the fail bits cross back qualified by synchronized done.
 
@@ -449,7 +449,7 @@ The drop figure of ``make ir-drop`` has one basis. Power is the typical corner's
 
 Each tile copy takes the activity of its own instance in the workload (``g_tile[t].u_tile``). The tile is analysed once for each of the eight copies, and its figure on each rail is the drop of the worst copy. The top counts every copy at that copy's own power. The check stops when the workload holds no activity for a copy, when a copy has activity on fewer inputs or flops than the others, or when the copies differ from the tiles that the top places.
 
-On release 1.1's databases (release build 8, commit 30cca43, top run 25 on tile run 14) the copies' power at the workload, typical corner, was:
+On release 1.2's databases (release build 10, commit e2007b6, top run 33 on tile run 19) the copies' power at the workload, typical corner, was:
 
 .. list-table::
    :header-rows: 1
@@ -464,16 +464,16 @@ On release 1.1's databases (release build 8, commit 30cca43, top run 25 on tile 
      - 6
      - 7
    * - Power (mW)
-     - 3.323
-     - 3.324
-     - 3.329
-     - 3.318
-     - 3.320
-     - 3.321
-     - 3.325
-     - 3.317
+     - 3.487
+     - 3.489
+     - 3.494
+     - 3.483
+     - 3.485
+     - 3.486
+     - 3.490
+     - 3.482
 
-Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum is 26.577 mW, and the top's power at the workload on this basis is 49.235 mW with each SRAM at 2 mW. ``make ir-drop`` measured:
+Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum is 27.896 mW, and the top's power at the workload on this basis is 51.446 mW with each SRAM at 2 mW (26.577 and 49.235 mW in release 1.1, before the spare cells). ``make ir-drop`` measured:
 
 .. list-table::
    :header-rows: 1
@@ -483,17 +483,17 @@ Tile 2 draws most, and the copies lie within 0.4% of each other. Their sum is 26
      - Top at 1.25x (limit 2.5%)
      - Both, worst of each added (limit 3%)
    * - VDD
-     - 0.324% (tile 2)
-     - 1.695%
-     - 2.019%
+     - 0.339% (tile 2)
+     - 1.726%
+     - 2.065%
    * - VSS
-     - 0.312% (tile 2)
-     - 1.736%
-     - 2.048%
+     - 0.314% (tile 2)
+     - 1.761%
+     - 2.075%
 
-Release 1.0 (release build 5) read 0.326%, 1.695% and 2.021% on VDD and 0.317%, 1.738% and 2.055% on VSS, with tile 2 drawing most there too. Sign-off's ``ir`` check on release build 8 read 0.228% for the tile and 1.328% for the top at the workload, of 0.7 V (0.229% and 1.329% in release build 5). ``make ir-maps`` draws each rail of each level from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``). The map of both levels adds each copy's own drop to the drop that the top's analysis gives at that copy, and the tile's map is that of the worst copy. The maps in ``runs/ir_{tile,top,both}_{VDD,VSS}.png`` are the latest release build's. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
+Release 1.1 (release build 8) read 0.324%, 1.695% and 2.019% on VDD and 0.312%, 1.736% and 2.048% on VSS. Release 1.0 (release build 5) read 0.326%, 1.695% and 2.021% on VDD and 0.317%, 1.738% and 2.055% on VSS, with tile 2 drawing most there too. Sign-off's ``ir`` check on release build 10 read 0.240% for the tile and 1.346% for the top at the workload, of 0.7 V (0.228% and 1.328% in release build 8, 0.229% and 1.329% in release build 5). ``make ir-maps`` draws each rail of each level from ``make ir-drop``'s node voltages (``scripts/ir_maps.py``). The map of both levels adds each copy's own drop to the drop that the top's analysis gives at that copy, and the tile's map is that of the worst copy. The maps in ``runs/ir_{tile,top,both}_{VDD,VSS}.png`` are the latest release build's. The top's worst drop lies in the spine between the bump rows, away from the tiles (VDD at x = 360 um, VSS at x = 30 um, both at y = 125 um), so the worst of the map of both levels equals the top's, below the sum of the two worsts that ``make ir-drop`` holds to its limit.
 
-Sign-off's power run at the workload, split by group of cells (``make power-groups``, release build 9 at commit 142b87b, TT), gives in mW:
+Sign-off's power run at the workload, split by group of cells (``make power-groups``, release build 10 at commit e2007b6, TT), gives in mW:
 
 .. list-table::
    :header-rows: 1
@@ -501,26 +501,26 @@ Sign-off's power run at the workload, split by group of cells (``make power-grou
    * - Group
      - Tile
      - Top
-   * - Clock network (tree, trunk, taps, delay and SRAM clock buffers, clock gates)
+   * - Clock network (tree, trunk, taps, delay and SRAM clock buffers, the spare flops' clock buffers, clock gates)
      - 1.280
-     - 3.402
+     - 3.840
    * - Registers
      - 1.168
-     - 2.943
+     - 2.942
    * - Combinational logic
      - 0.409
-     - 0.335
+     - 0.337
    * - Spare cells
      - 0.063
-     - 0.193
+     - 0.179
    * - Macros (eight tiles at their own run, eight SRAMs at their typical Liberty power plus the 2 mW each that the configuration adds, an estimate)
      -
      - 61.946
    * - Total
      - 2.921
-     - 68.819
+     - 69.243
 
-The clock network and the registers draw nearly all of a tile's power, because the window and growth registers are clocked every cycle of a burst. The spare cells draw only their flops' clock-pin power and leakage. Fill, decap and tap cells draw none in the Liberty views.
+The clock network and the registers draw nearly all of a tile's power, because the window and growth registers are clocked every cycle of a burst. The spare cells draw only their flops' clock-pin power and leakage (0.2 uW of the tile's 63.3 uW and 0.4 uW of the top's 179 uW are leakage). The top's clock network draws 0.61 mW more than in release 1.1, in the 105 clock buffers and the wires that reach its far spare flops. Fill, decap and tap cells draw none in the Liberty views.
 
 Spare cells
 -----------
@@ -567,7 +567,7 @@ A group is 15 cells and 1.852 um2 in two rows, 3.996 um wide: the gates below, t
 
 Gate outputs are left open, so no spare input floats and none toggles. The gates, the tie and its net are ``dont_touch``, which keeps timing repair, hold repair and ``remove_buffers`` away. Spare flops are not, since the tree builder and the chain stitch cannot work on a ``dont_touch`` flop. The SLVT swaps of the ECO stage skip every ``spare_`` cell. A hold buffer may still go in front of a spare flop's ``SI`` like on any chain link. ``global_connect`` skips ``dont_touch`` cells, so each spare's supplies are joined when it is created. Every spare is placed FIXED, and its place is recorded in the database with it.
 
-Spare flops are taken off the clock while the tree is built and are then hung on the leaf net of the ungated tree whose nearest register lies nearest to them (``release_spare_clocks`` and ``hang_spare_clocks``), so no clock gate stands between them and ``clk``. Left on ``clk`` through the tree step, the spare flops spread over the whole core had pulled both levels' ungated trees out to every group: the top then took 1,750 hold buffers after the tree against 384, because five SRAM clocks fell behind their input registers (top runs 26 and 27), and the tile 738 against 626 (tile runs 15 and 16). At the top, 29 groups stand more than 25 um from any register: those of the south strip, most of the west and east strips' columns and three at the spine's ends. Their flops are reached from the register nearest to where the nearest corridor (the west or east strip, or a channel between tile columns) meets the spine, along that corridor, through clock buffers (``BUFx4``, LVT) at most 25 um apart (``SPARE_CLOCK_REPEAT``). The top's spares hang after the SRAM clocks and the column balance, and each such chain's first buffer is then moved up the tree a level at a time, to beside the driver of the net it takes, while its flops arrive more than 15 ps after the registers of the leaf it started from (``lift_spare_clocks``). Left unbuffered in release build 9, those leaf wires of up to 118 um gave a clock slew of 275 ps at the spare flops and a flat skew of 134.1 ps. A chain of one buffer loses its midpoint when that buffer moves up the tree, and the flops of group ``e3`` then saw 71.6 ps of clock slew in top run 31, over the 60 ps limit, which is open.
+Spare flops are taken off the clock while the tree is built and are then hung on the leaf net of the ungated tree whose nearest register lies nearest to them (``release_spare_clocks`` and ``hang_spare_clocks``), so no clock gate stands between them and ``clk``. Left on ``clk`` through the tree step, the spare flops spread over the whole core had pulled both levels' ungated trees out to every group: the top then took 1,750 hold buffers after the tree against 384, because five SRAM clocks fell behind their input registers (top runs 26 and 27), and the tile 738 against 626 (tile runs 15 and 16). At the top, 29 groups stand more than 25 um from any register: those of the south strip, most of the west and east strips' columns and three at the spine's ends. Their flops are reached from the register nearest to where the nearest corridor (the west or east strip, or a channel between tile columns) meets the spine, along that corridor, through clock buffers (``BUFx4``, LVT) at most 25 um apart (``SPARE_CLOCK_REPEAT``). The top's spares hang after the SRAM clocks and the column balance, and each such chain's first buffer is then moved up the tree a level at a time, to beside the driver of the net it takes, while its flops arrive more than 15 ps after the registers of the leaf it started from (``lift_spare_clocks``). A chain of a single buffer keeps that buffer beside its flops, and a new first buffer (``clk_spare_<group>_0``) is the one moved. Left unbuffered in release build 9, those leaf wires of up to 118 um gave a clock slew of 275 ps at the spare flops and a flat skew of 134.1 ps. With the single buffer itself moved (top run 31), group ``e3``'s flops hung on a 70 um wire and saw 71.6 ps. In release build 10 the top has 105 such clock buffers (three of them new first buffers), its latest spare flop arrives 22.3 ps after the registers of its leaf at the tree step, and sign-off's worst clock slew is 32.2 ps, at ``spare_s1_flop_0``.
 
 The top's spare flops are stitched with the chains after the first global placement, in the lanes of the ungated branch, where nearly every top register lies. In the tile, most registers are behind clock gates and the ungated branch holds about 250, mostly near the south edge. Spare flops stitched in its lanes pulled those registers across the core in the timing-driven placement (626 hold buffers after the tree in tile run 16, against 548 without that pull in tile run 17), so the tile's spare flops join the chains after that placement (``SPARE_SPLICE``). Each group's pair goes in after the nearest ungated chain flop, between it and its successor (``splice_spare_flops``). Spliced so at the top, the far groups' flops followed spine registers 118 um away, and 57 of their links took hold buffers after the tree against 19 (top runs 28 and 27).
 
@@ -592,6 +592,31 @@ Groups stand on a regular grid and are moved to the nearest free place for two r
 The top's north strip holds only the tie cells of the north tiles' boundary flags, and the channels between tile columns only a few repeaters. Neither is held to the reach.
 
 The floorplan and scan check (``scripts/check_floorplan.py``) reads the placed database in CI and both final databases in ``make signoff`` (``make floorplan-final``). It fails when a group is missing or incomplete, when a spare has the wrong cell type or has moved from its recorded place, when a spare gate or tie is not ``dont_touch``, when a spare connects to anything but its group's tie, the ungated ``clk``, its chain and its supplies, when a cell lies farther than the reach from a complete group, or when the spares are under 1% of the level's standard-cell area. ``make tile-floorplan-check-fails`` shows it failing on five kinds of damage to one group of the placed tile: a gate moved, a gate swapped to SLVT, a gate output connected to logic, a gate removed, and a flop's clock disconnected.
+
+On release build 10's final databases (commit e2007b6) the check passed at both levels: in the tile 25 of 25 groups complete, in place and connected, every cell within 10.0 um of a group, and 375 spare cells of 46.29 um2, 1.10% of the standard-cell area; at the top 71 of 71 groups, every held cell within 18.0 um, and 1,065 spare cells of 131.47 um2, 6.12%. The top's cells outside the reach rule, in the north strip and the channels, lie at most 98.3 um from a group.
+
+Sign-off's function checks ran with the spares in place at both levels, in release build 10 (commit e2007b6, tile run 19 and top run 33), and saw the spare flops so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``crd_tile`` (50 spare flops)
+     - ``crd_top`` (142 spare flops)
+   * - ``structure``
+     - 6 of 6 items passed: no latch, loop, constant output, unread input, undriven pin or fighting driver outside the lists, so no spare needed an ``[[allow]]`` entry
+     - the same
+   * - ``equiv`` (final netlist against the synthesized one)
+     - 157 of 157 outputs; next states of 5,012 of 5,012 registers; clocks and resets of 4,987 of 4,987
+     - 67 of 67 outputs; next states of 2,912 of 2,912 registers; clocks and resets of 2,869 of 2,869; 2,032 of 2,032 macro inputs
+   * - ``rtl`` (final netlist against the RTL)
+     - the same counts as ``equiv``
+     - next states of 2,913 of 2,913 registers; clocks and resets of 2,862 of 2,862; 2,032 of 2,032 macro inputs
+   * - ``gatesim``
+     - 22 of 22: the 11 bench tests on the synthesized netlist, which has no spares, and on the final netlist, which has them, each from four starting states
+     - 22 of 22, the same
+
+Both equivalence checks compare only with ``scan_en`` = 0, where a spare flop's next state is its tied ``D``. For next states they count 25 more registers in the tile and 43 more at the top than release 1.1 did, and for clocks and resets the same number as release 1.1; their reports do not say how the spare flops were paired, so which spare flops make up those counts is not known. The spare flops' scan shift is checked by ``make netlist-sim``, which shifts every chain of the chip's final netlist, spare flops included.
 
 Test
 ----

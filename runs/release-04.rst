@@ -14,6 +14,12 @@ Release 1.2 adds spare cells to the base layers of both levels, so that a later 
      - 142b87b
    * - Clock buffers on the way to the top's far spare flops
      - b7350c1
+   * - Each far chain's first buffer moved up the tree, to beside its new net's driver
+     - 3ca5d8a
+   * - A chain of one buffer keeps it beside its flops and gets a new first buffer to move
+     - 7b3a5ef
+   * - ``signoff/pending`` emptied; the release commit
+     - e2007b6
 
 Spare flops and the clock trees
 -------------------------------
@@ -245,9 +251,125 @@ Sign-off's whole run on top run 31 (``-j 10``, without ``--record``, from a chec
             fail slew/func/TT: 71.586 ps (at most 60), spare_e3_flop_1/CLK; 2 of 3011 pins over
     SIGNOFF FAIL crd_top (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
 
-Group ``e3`` stands 41 um from its nearest register, so its chain had a single buffer, half way. Moving that buffer up the tree to beside its new net's driver left the whole way to the flops to the one buffer's output, which no step repairs. A chain must keep a buffer within 25 um of its flops when its first buffer moves, and the move should then measure the arrival with the extra buffer. That change was not made or run in this session.
+Group ``e3`` stands 41 um from its nearest register, so its chain had a single buffer, half way. Moving that buffer up the tree to beside its new net's driver left the whole way to the flops to the one buffer's output, 70.3 um of wire, which no step repairs. Groups ``n19`` and ``s0`` had single-buffer chains too, with 45.1 and 50.2 um of wire to their flops after the move, and stayed under the limit.
 
-Open
-----
+7b3a5ef keeps a single-buffer chain's buffer beside its flops and puts a new first buffer, ``clk_spare_<group>_0``, in front of it, which is the one moved up the tree; the move measures the arrival with both buffers, and the new buffer is taken out again where no level comes nearer than the leaf. Multi-buffer chains are unchanged: their last buffer stays within 25 um of the flops, and the lifted first buffer drives up to 82 um of wire to the second buffer's input, which sign-off's clock slew does not judge (it reads the registers' clock pins) and whose slew at the buffer input stays within ``electrical``'s 320 ps. Top run 32 (7b3a5ef on release build 9's tile, from top run 31's synthesis and floorplan, since the change redoes the top from its first placement):
 
-Release 1.2 is not released. Release build 9 (142b87b) signed off the tile with its spares and missed the top's clock slew and the flat skew. At 3ca5d8a the top's skew, insertion, flat timing and hold-buffer count pass in top run 31, and the clock slew misses its 60 ps limit at two spare flop clock pins (71.6 ps). No build from an empty folder has run at 3ca5d8a, and no ``signoff run --release`` has been made on release 1.2. The tile's figures rest on release build 9 alone.
+.. code-block:: text
+
+    spares: 142 spare flops hung on the ungated tree of clk, the farthest 117.8 um from a register of its net, with 102 clock buffers
+    spares: 28 far clock chains moved up the tree, 3 of them of one buffer with a new first buffer, the latest spare flop 22.3 ps after its leaf's registers
+    [INFO RSZ-0032] Inserted 384 hold buffers.
+    eco: routed setup 38.0 ps hold 3.6 ps
+    eco: round 1 put 136 hold buffers in front of endpoints under 12.0 ps
+    eco: after round 1 setup 33.9 ps hold 11.7 ps
+    eco: func setup 33.3 ps hold 11.7 ps
+
+Sign-off's ``clocks`` alone on top run 32 (``--only clocks``, from a checkout at 7b3a5ef, which still had the pending row) passed every item: the worst clock slew 32.2 ps at ``spare_s1_flop_0/CLK`` (0 of 3,011 pins over 60 ps), the port registers' spread 23.3 ps; it then failed only on the row itself, ``nothing fails under the pending row crd_top:clocks: remove the row``. The row was removed in e2007b6, and release build 10 was started from it.
+
+Release build 10
+----------------
+
+One ``make signoff`` from an empty build folder in a clean clone at e2007b6, with the locked files beside it, started at 08:23 (the build folder a link to an empty folder under ``/var/cache``). For its first hour it shared the machine with top run 32. Tile run 19 and top run 33 are its levels. Tile run 19's final netlist equals tile run 18's (release build 9) byte for byte, since nothing that the tile's flow reads changed but ``flow/lib/spares.tcl``'s top-only procedure; top run 33's final netlist and DEF equal top run 32's. The ECO stages' lines are those of tile run 18 and top run 32 above.
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS crd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    11:03:06   9587 s  make signoff: 17 steps, 0 failed
+
+Every step passed: versions, tile-build, top-build, tile-signoff, top-signoff, floorplan-final, flat-timing, tile-budgets, clock-check, slvt-share, ir-drop, power-groups, hold-census, netlist-sim, four-state, views and ir-maps. Its own checks and simulations:
+
+.. code-block:: text
+
+    ok: 25 of 25 spare groups complete, in place and connected (R gates, SDFHx1_ASAP7_75t_L flops)
+    ok: every held cell within 12 um of a spare group, worst 10.0 um
+    ok: 375 spare cells, 46.29 um2, 1.10% of 4219.86 um2 of standard cells
+    ok: 71 of 71 spare groups complete, in place and connected (R gates, SDFHx1_ASAP7_75t_L flops)
+    ok: every held cell within 20 um of a spare group, worst 18.0 um
+    ok: cells of the north strip and the channels, not held, lie at most 98.3 um from a group
+    ok: 1065 spare cells, 131.47 um2, 6.12% of 2147.91 um2 of standard cells
+    PASS flat-timing: setup 33.7 ps (limit 10.0), hold 11.4 ps (limit 10.0), over slow func, slow shift, fast func, fast shift
+    PASS tile-budgets: every one of 38 input groups gets at least the tile SDC's minimum input delay
+    PASS clock-check: insertion 524.9 ps (limit 595.0), skew 66.8 ps (limit 100.0), clk at SS in func
+    PASS slvt-share: tile 0.33% (92 of 27930), top 0.56% (82 of 14655) (limit 25.0%)
+    PASS ir-drop: VDD tile 0.339%, top 1.726%, both 2.065%; VSS tile 0.314%, top 1.761%, both 2.075% (limits 0.5%, 2.5%, 3.0%)
+    PASS power groups of crd_tile add to sign-off's 2.9210 mW
+    PASS power groups of crd_top add to sign-off's 69.2431 mW
+    PASS scan: 34 chains, longest 1469 flops, 1725 shifts at 10.0 ns, none without SCAN_MODE (8 s)
+    PASS bist: fail bits 00000000 (expected 00000000), done after 5 polls, ev_ready low 2569 cycles, 3440 cycles from the start write (10 s)
+    PASS four-state: 80 signals known after reset in 3 reset orders
+
+(The ``ir-drop`` line is shortened here: the log names the limits and the worst tile copy, ``g_tile[2]``, on each rail.) Every bus between the levels kept at least +207.7 ps of setup and +19.6 ps of hold flat, and the flag paths at least +503.7 ps and +67.8 ps. The least tile input budget margin was 16.9 ps (``evb_valid``). Sign-off's worst clock slew at the top was 32.2 ps (``spare_s1_flop_0/CLK``), and its ``electrical`` check found no pin over 320 ps of slew. The top's worst hold path, +11.7 ps at FF, is the scan link from ``spare_n8_flop_1`` to a ``round_queue`` register.
+
+``make hold-census`` counted 581 hold buffers in the tile and 548 at the top, none of them a spare cell. In the tile, 279 sit on scan links inside a branch and 38 across branches (317 on scan links, against 291 in release 1.1), 147 at ``hist_old_*`` (122), 36 at ``evb_*``, 31 at ``cfg_*``, 32 at the flag inputs (44) and 14 at the scan inputs; 13 lie on paths to or from a spare flop. At the top, 333 sit on scan links inside a branch and 10 across branches (343, against 252), 189 at the SRAMs' inputs (235), 12 at ``ev_*`` and 4 between registers; 34 lie on paths to or from a spare flop (84 in build 9).
+
+``signoff run --release`` on build 10's databases, from the same checkout with ``runs/signoff.csv`` as build 10's ``--record`` had written it, and each level with its own ``--out``:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both passed ``lock`` and ``record``. The tile's release run went beside the top's sign-off run, and the top's after the tile's release run.
+
+Sign-off's figures against release 1.1 (release build 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (build 8)
+     - Release 1.2 (build 10)
+   * - Tile setup at SS and hold at FF
+     - +24.6 and +11.1 ps
+     - +19.9 and +10.5 ps
+   * - Top setup at SS and hold at FF
+     - +43.4 and +11.0 ps
+     - +33.7 and +11.7 ps
+   * - Placed cells, tile (spares)
+     - 27,490
+     - 27,930 (375), 27,555 without
+   * - Placed cells, top (spares)
+     - 13,443
+     - 14,655 (1,065), 13,590 without; 105 more are the far spare flops' clock buffers
+   * - Cell area, tile and top
+     - 4,166.15 and 2,008.86 um2
+     - 4,219.86 and 2,147.91 um2
+   * - Utilization, tile and top
+     - 66.59% and 66.44%
+     - 67.45% and 66.59%
+   * - Hold buffers after the tree, after global routing and in the ECO, tile
+     - 495, 26, 18 (540 in the census)
+     - 548, 33, 0 (581)
+   * - The same, top
+     - 349, 26, 133 (508 in the census)
+     - 384, 28, 136 (548)
+   * - Power at the workload, tile and chip (TT)
+     - 2.789 and 67.40 mW
+     - 2.921 and 69.24 mW
+   * - Clock power (sign-off), tile and top
+     - 1.278 and 3.235 mW
+     - 1.347 and 3.840 mW
+   * - Leakage (sign-off, TT), tile and top with its macros
+     - 28.27 and 1,044.5 uW
+     - 28.86 and 1,045.2 uW
+   * - Tile clock insertion, skew and port registers' spread (sign-off ``clocks``)
+     - 268.4, 36.9 and 14.6 ps
+     - 269.2, 57.7 and 14.6 ps
+   * - Top clock insertion, skew and port registers' spread (sign-off ``clocks``)
+     - 465.4, 60.4 and 25.3 ps
+     - 464.6, 57.8 and 23.3 ps
+   * - Flat insertion and skew (``make clock-check``)
+     - 526.6 and 69.0 ps
+     - 524.9 and 66.8 ps
+   * - Sign-off ``ir`` at the workload, worst rail, tile and top
+     - 0.228% and 1.328%
+     - 0.240% and 1.346%
+
+The tile's clock skew in its own sign-off rose from 36.9 to 57.7 ps, as in release build 9, where the spare flops first hung on the tree; which pins set it was not read. It has no limit of its own; the die-wide flat skew, which counts it, is 66.8 ps against 100 ps. Power by group is in the specification's power section; the spare cells draw 63.3 uW in a tile (0.2 uW leakage) and 178.6 uW at the top (0.4 uW), and the top's clock network 0.61 mW more than in release 1.1.
+
+Release 1.2
+-----------
+
+Release build 10 at e2007b6 is release 1.2: ``make signoff`` from an empty build folder gave SIGNOFF PASS at both levels and passed every own check and simulation, ``signoff/pending`` is empty, and ``signoff run --release`` passed at both levels. Left as they are: the tile's 41 and the top's 40 more hold buffers than release 1.1 (both under 1,000); the top's north strip and channels, which hold no logic that the reach rule covers, lie up to 98.3 um from a group; which spare flops make up the equivalence checks' 25 and 43 more next-state registers is not known; no metal-only change has been made with the spares.
