@@ -49,7 +49,7 @@ ECO_ROUTE_PASSES ?= 1 2 3 4 5 6 7 8
 .PHONY: eco-mask-route eco-mask
 eco-mask-route: eco-mask-edit
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(addprefix $(ECO_DIR)/,rerouted_nets.txt held_rerouted.txt blocked_boxes.txt route_nets.txt pass_input.def pass_target.odb)
+	rm -f $(addprefix $(ECO_DIR)/,rerouted_nets.txt repaired_nets.txt repair_spots.txt pass_input.def pass_target.odb)
 	for pass in $(ECO_ROUTE_PASSES); do \
 	  status=0; step=route; ECO_DIR=$(abspath $(ECO_DIR)) ECO_THREADS=$(ECO_ROUTE_THREADS) ECO_OUTPUT=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
 	    $(OPENROAD) -python -no_splash -exit flow/crd_top/eco_mask_route.py > $(ECO_DIR)/route_$$pass.log 2>&1 || status=$$?; \

@@ -1,8 +1,8 @@
 # the router's own check over the area of the new wires, on the database with
-# every wire regular again: the router took the held wires as fixed metal and
-# does not keep its corner spacing rule against them. Where a new wire and a
-# held one violate a rule, the next pass routes the new wires around a
-# blockage over the spot, and the held wire stays
+# every wire regular again: the first pass held the other wires as fixed metal,
+# against which the router keeps no corner spacing rule. Where a new wire and a
+# held one violate a rule, the next pass repairs the spot with both as ordinary
+# routed nets (flow/crd_top/eco_mask_route.py)
 set folder $::env(ECO_DIR)
 read_db $::env(ECO_OUTPUT)
 set block [ord::get_db_block]
@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 set file [open $folder/changed_nets.txt]
 set changed [split [string trim [read $file]] "\n"]
 close $file
-# held nets routed again in this pass or an earlier one carry new wires too
+# held nets routed again in full, or changed by a repair, carry new wires too
 set extra {}
-foreach name {rerouted_nets held_rerouted} {
+foreach name {rerouted_nets repaired_nets} {
   if {[file exists $folder/$name.txt]} {
     set file [open $folder/$name.txt]
     lappend extra {*}[split [string trim [read $file]] "\n"]
@@ -44,16 +44,13 @@ set_thread_count $::env(ECO_THREADS)
 drt::check_drc -box $box -output_file $folder/eco_check_drc.rpt -marker_name eco
 
 # violations name their nets on srcs lines and their spot on the next line
-set blocked {}
-if {[file exists $folder/blocked_boxes.txt]} {
-  set file [open $folder/blocked_boxes.txt]
-  set blocked [split [string trim [read $file]] "\n"]
-  close $file
-}
 set found {}
-set faulty {}
 set among 0
 set nets {}
+set dbu [$block getDbUnitsPerMicron]
+# a spot's box reaches this far past the marker, so that a blockage there
+# keeps the new wire's corner clear of a clock wire's
+set bloat [expr {round(0.04 * $dbu)}]
 set file [open $folder/eco_check_drc.rpt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
@@ -72,43 +69,46 @@ foreach line [split [read $file] "\n"] {
   if {![llength $new]} {
     continue
   }
+  set spot [format "%s %d %d %d %d" $layer [expr {round($x0 * $dbu) - $bloat}] [expr {round($y0 * $dbu) - $bloat}] \
+    [expr {round($x1 * $dbu) + $bloat}] [expr {round($y1 * $dbu) + $bloat}]]
   if {[llength $new] == [llength $nets]} {
-    incr among
+    # one net's own shapes: not a fault between wires
+    if {[llength [lsort -unique $nets]] < 2} {
+      incr among
+      continue
+    }
+    # two new nets: the spot names the one to hold in the next pass, a held
+    # net routed again if there is one
+    set hold [lindex $nets 0]
+    foreach name $nets {
+      if {$name in $extra} {
+        set hold $name
+      }
+    }
+    lappend found "$hold $spot"
     continue
   }
-  lappend faulty {*}$new
-  set dbu [$block getDbUnitsPerMicron]
-  lappend found [format "%s %d %d %d %d" $layer [expr {round($x0 * $dbu) - 1}] [expr {round($y0 * $dbu) - 1}] \
-    [expr {round($x1 * $dbu) + 1}] [expr {round($y1 * $dbu) + 1}]]
+  foreach name $nets {
+    if {$name ni $routed} {
+      lappend found "$name $spot"
+    }
+  }
 }
 close $file
 
 if {$among} {
-  puts "eco check: note: $among violations name only routed nets, see $folder/eco_check_drc.rpt"
+  puts "eco check: note: $among violations lie within one routed net, see $folder/eco_check_drc.rpt"
 }
-# the next pass routes only the new nets at fault, from this database with
-# their wires taken out
+# the next pass repairs the spots from this database, every wire kept
 if {[llength $found]} {
-  set file [open $folder/blocked_boxes.txt w]
-  puts $file [join [concat $blocked $found] "\n"]
+  set file [open $folder/repair_spots.txt w]
+  puts $file [join $found "\n"]
   close $file
-  set faulty [lsort -unique $faulty]
-  set file [open $folder/route_nets.txt w]
-  puts $file [join $faulty "\n"]
-  close $file
-  set file [open $folder/held_rerouted.txt w]
-  puts $file [join $extra "\n"]
-  close $file
-  file delete $folder/rerouted_nets.txt
-  foreach name $faulty {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   write_db $folder/pass_target.odb
   write_def $folder/pass_input.def
-  puts "eco check: [llength $found] violations between new and held wires; the next pass routes [llength $faulty] nets again around blockages there: [join $faulty { }]"
+  set held [lsort -unique [lmap spot $found {lindex $spot 0}]]
+  puts "eco check: [llength $found] violations between new wires and others; the next pass repairs them with [join $held { }]"
   exit 3
 }
-puts "eco check: no violation between new and held wires"
+file delete $folder/repair_spots.txt
+puts "eco check: no violation between a new wire and another net"
