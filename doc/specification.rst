@@ -698,9 +698,9 @@ The ingress's cells are taken nearest the ``in_config`` register from its own gr
 Routing the change
 ~~~~~~~~~~~~~~~~~~
 
-Every net whose pins change loses its wire: the new nets, the tie nets of the groups used, and the existing nets that gain or lose a pin (in mask run 5, 92 nets, 46 of them with wires). They are routed on M2 to M5 in a session of the router of their own, read from the edited design's DEF, in which every other routed net is held as special wiring, which the router takes as fixed metal and never moves (``flow/crd_top/eco_mask_route.py``). The new wires are then copied into the edited database, whose other wires never left it. A held net whose wire leaves a new pin no legal access (one in each of mask runs 2 to 5) is routed again with the changed nets in a second pass.
+Every net whose pins change loses its wire: the new nets, the tie nets of the groups used, and the existing nets that gain or lose a pin (in mask run 5, 92 nets, 46 of them with wires). They are routed on M2 to M5 in a session of the router of their own, read from the edited design's DEF, in which every other routed net is held as special wiring, which the router takes as fixed metal and never moves (``flow/crd_top/eco_mask_route.py``). The new wires are then copied into the edited database, whose other wires never left it. A held net whose wire leaves a new pin no legal access (one in each of mask runs 2 to 6) is routed again with the changed nets in a second pass.
 
-The router keeps its spacing rules against fixed metal but not the convex-corner rule of M2 to M4 (20 nm corner to corner). After each pass the router's own check runs over the new wires with every wire regular again (``flow/crd_top/eco_mask_check.tcl``), and where a new wire breaks a rule against a held one, the next pass routes the nets at fault again around a blockage over the spot, from the last pass's database. These passes had not cleared the corner violations in any mask run, so the seed mask is not signed off; ``signoff/pending`` holds the miss and the record gives the runs.
+The router keeps its spacing rules against fixed metal but not the convex-corner rule of M2 to M4 (20 nm corner to corner). After each pass the router's own check runs over the new wires with every wire regular again (``flow/crd_top/eco_mask_check.tcl``), and lists each spot where a new wire breaks a rule against another net. The next pass repairs those spots. It reads the checked design's DEF and takes every new net and each held net at fault as an ordinary routed net with its wire, with guides one gcell around that wire, on M2 to M6, so that the router keeps every rule between them and moves only what a violation needs. Every other net stays special wiring. A clock net at fault stays special too, since the tree is frozen, and so does a net with metal above M6; its spot gets a blockage, which keeps the new wire's corner clear. At a spot between two new wires, where the router found no fault, one of them stays special with a blockage over the spot and the other is routed around it. The repair copies back every net whose wire it changed, and the held nets among them are listed in ``repaired_nets.txt``. The passes go on until the check finds nothing, eight passes at most.
 
 The change leaves the base layers and the layers above V5 as they were. ``make eco-mask-layers`` compares the ECO's GDS with release 1.2's layer by layer and names every layer that differs; on mask run 1 that was M1 to M6 and V1 to V5, the masks that the change costs, and no base layer. Sign-off's ``[frozen]`` table of ``crd_top_mask`` holds the base layers, placement, clock tree, ports, pins, pin order and outline to release 1.2's routed top, and V6 to M9 as layers.
 

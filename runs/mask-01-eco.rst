@@ -67,7 +67,28 @@ A session that keeps the held nets as ordinary routed nets, with guides for the 
     [INFO DRT-0199]   Number of violations = 147.
     [ERROR DRT-1231] Pin u_output.g_entry\[0\].word\[7\]$_DFF_P_/D does not have access point
 
-With that pin's net (``u_output.write_word[7]``) routed again as well and the router held to three iterations, it went from 647 to 147 markers and stopped in the second iteration on another untouched pin, ``u_ingress.g_status\[2\].snapshot\[54\]$_DFF_P_/SI``. Routing each such net again until none is left, within the first three iterations, in which the router leaves routed nets alone, is the next step; whether it then leaves every held wire in place must be read from the wires themselves and from ``frozen``'s ``nets_rerouted``.
+With that pin's net (``u_output.write_word[7]``) routed again as well and the router held to three iterations, it went from 647 to 147 markers and stopped in the second iteration on another untouched pin, ``u_ingress.g_status\[2\].snapshot\[54\]$_DFF_P_/SI``. A third session kept the 7,524 held nets within 3 um of the new nets' guides as ordinary routed nets and the rest as special wiring; it had 640 markers after its first iteration, 95 after the second and 83 after the fourth, stopped on the same ``word[7]`` pin, and was not taken further.
+
+Repair passes
+-------------
+
+The stage now keeps the first pass as it was, with every other wire held as special wiring, and repairs what the check finds (4ad56a7). A repair pass reads the checked design's DEF and takes the new nets and the held nets at fault as ordinary routed nets with their wires, with guides one gcell around each wire, on M2 to M6. Every other net stays special wiring, and so does a clock net at fault, whose spot gets a blockage. The router then keeps every rule between the nets that it may move, and it moves only what a violation needs. Mask run 6 took the stage on release build 10's top. Make ran its first two passes and its first check; the first repair stopped on a changed net left with one pin and no wire (``evb_config[49]``), which a repair now skips, and the repairs and checks after that were run by hand while the stage was written:
+
+.. code-block:: text
+
+    eco route: 1 violations against held nets net1907; they are routed again in the next pass
+    eco route: 90 nets copied; held nets routed again in full: net1907
+    eco check: 17 violations between new and held wires; the next pass repairs them with the held nets _00074_ ... net2017
+    eco route: repair of 93 new nets and 14 held nets, 2 blockages
+    eco route: the repair changed 17 nets, 13 of them held: _00074_ _00187_ _01038_ _01112_ _01385_ ...
+    eco check: 2 violations between new and held wires; the next pass repairs them with the held nets _01063_ net2541
+    eco route: the repair changed 3 nets, 2 of them held: _01063_ net2541
+    eco check: note: 1 violations name only routed nets
+    eco route: repair of 107 new nets and 0 held nets, 1 blockages, new nets held: _01385_
+    eco route: the repair changed 1 nets, 0 of them held:
+    eco check: no violation between new and held wires
+
+The two clock spots were on ``clknet_leaf_15_clk_tap_1_net_regs`` and ``clknet_leaf_18_clk_tap_0_net``. In the session before it, the router had kept a corner 18.2 nm from another between ``mask_bit_n_2_2`` and the repaired ``_01385_`` on M3, both of them ordinary routed nets, and a session with just those two nets routed found no fault there either. The check found it on the whole design. So a spot between two new nets now holds one of them as special wiring with a blockage over the spot, and the other one goes round it. The router's own check thus cleared mask run 6 over the new wires. ``make signoff`` then took the same stage in release build 11, whose passes went 17, 3 and 0; the record of that build is ``runs/release-05.rst``.
 
 Not checked yet
 ---------------
