@@ -32,3 +32,22 @@ crd_top,setup_slack_ns,0.033733
 crd_top,synth_cells,11708
 crd_top,timed_endpoints,18482
 crd_top,wire_length_um,206319
+crd_top_mask,bench_round_cycles,49
+crd_top_mask,bench_round_latency,79
+crd_top_mask,bench_round_words,49
+crd_top_mask,cell_area_um2,2147.91
+crd_top_mask,core_area_um2,91989.7
+crd_top_mask,die_area_um2,93344.6
+crd_top_mask,excepted_endpoints,9208
+crd_top_mask,exceptions,8
+crd_top_mask,hold_slack_ns,0.01
+crd_top_mask,max_delays_ns,11
+crd_top_mask,period_ns,1
+crd_top_mask,power_mw,69.2445
+crd_top_mask,rerouted_nets,108
+crd_top_mask,round_cycles_per_word,1
+crd_top_mask,round_latency_beyond_round,30
+crd_top_mask,setup_slack_ns,0.033769
+crd_top_mask,synth_cells,11759
+crd_top_mask,timed_endpoints,18500
+crd_top_mask,wire_length_um,208061

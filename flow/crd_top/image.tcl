@@ -56,6 +56,38 @@ if {![gui::enabled]} {
   set die [$block getDieArea]
   set side [expr {max([$die dx], [$die dy]) / double([$block getDbUnitsPerMicron])}]
   gui::fit
+  # the mask view shows the area of the change alone: the used spares and
+  # the pins of the changed nets, with 5 um around them
+  if {$view eq "mask"} {
+    set dbu [$block getDbUnitsPerMicron]
+    set area {}
+    set file [open $::env(IMAGE_CHANGED_NETS)]
+    set boxes {}
+    foreach name [split [string trim [read $file]] "\n"] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        lappend boxes [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+      }
+    }
+    close $file
+    foreach box $boxes {
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![llength $area]} {
+        set area $corners
+      } else {
+        lassign $area x0 y0 x1 y1
+        set area [list [expr {min($x0, [lindex $corners 0])}] [expr {min($y0, [lindex $corners 1])}] \
+          [expr {max($x1, [lindex $corners 2])}] [expr {max($y1, [lindex $corners 3])}]]
+      }
+    }
+    lassign $area x0 y0 x1 y1
+    set margin [expr {5 * $dbu}]
+    set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
+      [expr {($x1 + $margin) / double($dbu)}] [expr {($y1 + $margin) / double($dbu)}]]
+    set width [expr {[lindex $area 2] - [lindex $area 0]}]
+    save_image -area $area -resolution [expr {$width / 2000.0}] $::env(IMAGE_PNG)
+    return
+  }
   # the spine's cells are drawn only from about three pixels a cell row up, so
   # the floorplan view is drawn at 4,000 pixels and scaled down by the make target
   set pixels [expr {$view eq "floorplan" ? 4000.0 : 1400.0}]
