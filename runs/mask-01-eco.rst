@@ -1,7 +1,7 @@
 Seed mask: the ECO on release 1.2's top
 =======================================
 
-The seed mask of release 1.3 is a change in metal alone on release 1.2's spare cells (the specification's section on the seed mask). The runs below took the ECO stage (``make eco-mask``) on release build 10's routed top, which is release 1.2's (commit e2007b6), and ran sign-off's configuration ``crd_top_mask`` on the result. They are mask runs 1 to 5 in the run table. No release build of release 1.3 has been made yet.
+The seed mask of release 1.3 is a change in metal alone on release 1.2's spare cells (the specification's section on the seed mask). The runs below took the ECO stage (``make eco-mask``) on release build 10's routed top, which is release 1.2's (commit e2007b6), and ran sign-off's configuration ``crd_top_mask`` on the result. They are mask runs 1 to 6 in the run table. Release build 11, whose ECO is mask run 7, is in the record release-05.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The stage now keeps the first pass as it was, with every other wire held as spec
 
 The two clock spots were on ``clknet_leaf_15_clk_tap_1_net_regs`` and ``clknet_leaf_18_clk_tap_0_net``. In the session before it, the router had kept a corner 18.2 nm from another between ``mask_bit_n_2_2`` and the repaired ``_01385_`` on M3, both of them ordinary routed nets, and a session with just those two nets routed found no fault there either. The check found it on the whole design. So a spot between two new nets now holds one of them as special wiring with a blockage over the spot, and the other one goes round it. The router's own check thus cleared mask run 6 over the new wires. ``make signoff`` then took the same stage in release build 11, whose passes went 17, 3 and 0; the record of that build is ``runs/release-05.rst``.
 
-Not checked yet
----------------
+After the trials
+----------------
 
-No mask run has passed sign-off, so ``crd_top_mask``'s open items stand in ``signoff/pending``. The GDS layer comparison and the floorplan check's ECO mode ran on mask run 1's result: no base layer differed, M1 to M6 and V1 to V5 did, and the check counted 43 used spares (1 NAND2, 11 NOR2, 2 inverters, 8 AOI22, 12 buffers and 9 flops) with the chains at 1,469 and 1,468 flops. Both also ran on their failing cases. The own checks on the ECO'd top (flat timing with the eight mask paths, tile budgets, clock check, drop, SLVT share, hold census, netlist simulation, views and drop maps) have not run on any mask run. The worst hold path of mask run 2 at FF was a new one, ``u_ingress.in_payload[2]`` into mask bit 2's flop, at +10.2 ps against sign-off's 10 ps. The release build of release 1.3 has not been made.
+The GDS layer comparison and the floorplan check's ECO mode first ran on mask run 1's result: no base layer differed, M1 to M6 and V1 to V5 did, and the check counted 43 used spares (1 NAND2, 11 NOR2, 2 inverters, 8 AOI22, 12 buffers and 9 flops) with the chains at 1,469 and 1,468 flops. Both also ran on their failing cases. Mask run 7 is the ECO of release build 11, and its sign-off, the own checks on the ECO'd top and the release runs are in the record release-05.

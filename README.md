@@ -2,11 +2,28 @@
 
 Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front-end die. It watches a 48 by 32 detector lattice, one round every 49 cycles on a 32-bit stream from the readout link PHY, finds bursts by a sliding eight-round window of 3x3 event counts and a region-growing array, and sends every round on to the die-to-die PHY on a 64-bit stream with the burst's detectors erased and flagged. It is built in ASAP7 at 1.0 GHz as eight hardened tiles (`crd_tile`) under a top level (`crd_top`) that holds the spine logic, eight history SRAMs, the TAP and memory BIST.
 
-![top level as built: eight tiles, eight SRAMs between the tile rows, the spine's cells around them, the spare groups in yellow along the spine and the strips, and the clock nets on M2 to M7, among them the spare flops' clock chains down the west and east strips and the channels (top run 33, release 1.2)](runs/crd_top_spares.png)
+![the seed mask's change on the top's spine: the changed nets in yellow and the 55 spare cells that it uses highlighted, between the SRAMs of the tile rows (mask run 7, release 1.3)](runs/crd_top_mask.png)
 
-This is release 1.2, at commit e2007b6, which `git checkout e2007b6 && make signoff` rebuilds. Release 1.1 stays at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout 30cca43 && make signoff` and `git checkout b2be94c && make signoff` rebuild them. The RTL and the bump map are frozen and the same in all three releases, and so are the outlines of both levels.
+This is release 1.3, at commit 8fa955f. Release 1.2 stays at commit e2007b6 (release build 10, `runs/release-04.rst`), release 1.1 at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout e2007b6 && make signoff`, and the same with the other two commits, rebuild them. The RTL and the bump map are frozen and the same in all four releases, and so are the outlines of both levels.
 
-Release 1.3, which adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, is in work and not signed off. A mask packet, a configuration header with bit 25 set, gives the mask in its bits 7:0, and a tile whose bit is 0 starts no growth of its own (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`) and its own sign-off configuration `signoff/crd_top_mask.toml`. The patched RTL passes every function check of that configuration (twelve bench runs, coverage and mutants). Trial ECOs on release build 10's top rewire 43 to 59 spare cells with no cell added, moved or resized. The second trial (mask run 2) passed `equiv`, `rtl`, `slack` and `frozen` and failed `routing` and `drc` on 26 corner-spacing misses between its new wires and held ones, and the router's check still found 16 in the latest trial (`runs/mask-01-eco.rst`; the items stand in `signoff/pending`). No release build of release 1.3 has run, and the rest of this page is release 1.2's.
+Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 11, one `make signoff` in a clean clone with an empty build folder and the locked limits beside it (tile run 20, top run 34, mask run 7), built both levels, gave SIGNOFF PASS at `crd_tile` and `crd_top`, ran the ECO and passed every own check on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: 33 steps, 1 failed. That one was the sign-off run of `crd_top_mask`, whose `routing` and `drc` failed only because `signoff/pending` still held their rows and nothing failed under them. With the rows taken out (0de486a) and the run's figures committed (8fa955f), `signoff run --release` on build 11's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (28 passed), `crd_top` (30 passed) and `crd_top_mask` (31 passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. No `make signoff` from an empty build folder has run since the rows were taken out. Against release 1.2, from sign-off and the own checks:
+
+| Figure | Release 1.2 (build 10, e2007b6) | Release 1.3 (build 11, mask run 7) |
+|---|---|---|
+| Setup at SS and hold at FF, top (sign-off) | +33.7 and +11.7 ps | +33.8 and +10.0 ps; the worst hold is a new path, `u_ingress.in_payload[2]` into mask bit 2's flop |
+| Flat setup and hold (`make flat-timing`) | +33.7 and +11.4 ps | +33.8 and +10.0 ps; the eight paths from the mask register to the tiles' `cfg_enable` at least +392.8 ps setup and +82.8 ps hold |
+| Cells placed at the top; cells added, removed, moved, resized | 14,655 | 14,655; 0, 0, 0, 0 (sign-off `goals`) |
+| Spare cells used | none of 1,065 | 55 at the top (1 NAND2, 11 NOR2, 2 inverters, 8 AOI22, 24 buffers, 9 flops); 1,010 left, and none of the tiles' 375 |
+| Nets routed again (sign-off `frozen`) | | 108: 92 whose pins changed, one held net in full and 15 held nets mended by the repair passes |
+| Changed masks (`make eco-mask-layers`) | | 11: M1 to M6 and V1 to V5; no base layer and nothing from V6 to M9 |
+| Top's wire length | 206,319 um | 208,061 um |
+| Power at the workload, chip (TT) | 69.243 mW | 69.245 mW |
+| Synthesized top cells (`equiv`'s netlist) | 11,708 | 11,759 |
+| Clock insertion and die-wide skew (`make clock-check`) | 524.9 and 66.8 ps | 524.9 and 66.8 ps |
+| Static drop at 1.25x, both levels (`make ir-drop`, VDD and VSS) | 2.065% and 2.075% | 2.065% and 2.075% |
+| Hold buffers at the top (`make hold-census`) | 548 | 548 |
+
+Closed in release 1.3: the seed mask of function and layout, the corner spacing between new and held wires that no earlier trial cleared (the ECO stage's repair passes), and the tile's sign-off skew of 57.7 ps, which one register of the window's gated tree sets (`runs/release-05.rst`). Open: nothing in `signoff/pending`. The new worst hold path meets flat timing's 10 ps with nothing to spare (+10.0 ps), and flat timing rounds slack to 0.1 ps before comparing it. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck; antenna rules, which the kit does not have; the netlist simulations with delays.
 
 Release 1.2 adds spare cells to the base layers of both levels, so that a change of function found after the masks are made can be done in metal alone (`runs/release-04.rst`). Each tile has 25 groups of 15 spare cells on a 5 by 5 grid and the top 71 along the spine, the spine's gaps between tile columns and the west, east and south strips. Each group has two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two buffers in RVT, two of the chains' own scan flops (`SDFHx1`, LVT) on the ungated clock tree and on the chains, and a tie cell that drives every spare input (the specification's section on spare cells). The top's far groups, up to 118 um from any register, are clocked through 105 clock buffers along the strips and the channels. One `make signoff` from a clean checkout with an empty build folder at commit e2007b6, with the locked limits beside the checkout (release build 10, tile run 19 and top run 33), built both levels to GDS, gave SIGNOFF PASS at `crd_tile` (27 passed) and at `crd_top` (29 passed) with `lock` passing, and passed every own check and netlist simulation, the floorplan and scan check of the spare groups on both final databases among them: `make signoff: 17 steps, 0 failed`, in 9,587 s. `signoff/pending` is empty. `signoff run --release` on build 10's databases, from the same checkout and each level with its own `--out`, then gave SIGNOFF PASS at both levels (28 and 30 passed), `lock` and `record` among them. Against release 1.1, from sign-off and the own checks:
 
@@ -36,7 +53,7 @@ Release 1.1 recovered the hold buffers of release 1.0, which the flow's 20 ps ho
 
 ## Targets
 
-Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), the build of release 1.2. The size targets are estimates of each level's function, so the size rows compare the placed count without the spare cells with them. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
+Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), the build of release 1.2; release build 11 (tile run 20 and top run 34) repeats every sign-off figure of both levels, and the ECO'd top of release 1.3 stands in the table above. The size targets are estimates of each level's function, so the size rows compare the placed count without the spare cells with them. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -47,8 +64,8 @@ Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), 
 | Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
 | Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +503.7 ps setup and +67.8 ps hold, flat | bench workload, `make flat-timing` | met |
 | Tile timing, func and shift, SS and FF | all slack met | setup +19.9 ps, hold +10.5 ps | tile sign-off, run 19 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps | top sign-off, run 33 | met |
-| Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold | `make flat-timing` | met |
+| Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps; release 1.3's ECO'd top setup +33.8 ps, hold +10.0 ps | top sign-off, run 33; `crd_top_mask` release run, mask run 7 | met |
+| Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold; on release 1.3's ECO'd top setup +33.8 ps and hold +10.0 ps, the eight mask paths at least +392.8 ps setup and +82.8 ps hold | `make flat-timing`, build 10 and build 11 | met, release 1.3 with no margin on hold |
 | Tile input budgets | the top guarantees each tile input group at least the tile SDC's minimum input delay, flat at FF | every one of 38 groups, at least 16.9 ps over (`evb_valid`, 61.9 ps against 45 ps) | `make tile-budgets` | met |
 | Clock insertion, pin to any flop, flat | at most 595 ps | 524.9 ps | `make clock-check` | met |
 | Die-wide skew, flat | at most 100 ps | 66.8 ps | `make clock-check` | met |
@@ -98,7 +115,7 @@ Other targets:
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
-The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time, and 9,587 s in release build 10, which shared it with a trial of the top for its first hour. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
+The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time, 9,587 s in release build 10, which shared it with a trial of the top for its first hour, and 11,847 s in release build 11, the first with the seed mask's steps, which shared it with routing trials of the ECO for its first two hours. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
 
 ## Layout
 
