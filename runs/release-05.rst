@@ -209,6 +209,6 @@ Not checked
 -----------
 
 - No ``make signoff`` at the commit with ``signoff/pending`` empty has run from an empty build folder; build 11's ``make signoff`` failed its ``crd_top_mask`` sign-off step on the pending rows alone, and the ECO'd top's SIGNOFF PASS is the release run's.
-- The worst hold path has no margin beyond the 10 ps (above), and flat timing rounds each slack to 0.1 ps before it compares it with the limit; sign-off's own figure is +0.010000 ns.
+- The worst hold path has no margin beyond the 10 ps (above). Flat timing rounds each slack to 0.1 ps before it compares it with the limit; a session of flat timing at FF in ``func`` alone on build 11's ECO'd top, with the worst slack printed unrounded, read +10.000112 ps, and sign-off's own figure is +0.010000 ns. The check still compares rounded figures.
 - The router's corner-spacing rule against special wiring: the repair passes rely on the router's own check of the whole area after each pass, not on the router's view in its session, which once kept a violation between two ordinary nets (mask run 6).
 - The rest of release 1.2's list stands: the SRAM's own slow and fast models, devices in LVS, antenna rules and netlist simulation with delays.

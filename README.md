@@ -23,7 +23,7 @@ Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on r
 | Static drop at 1.25x, both levels (`make ir-drop`, VDD and VSS) | 2.065% and 2.075% | 2.065% and 2.075% |
 | Hold buffers at the top (`make hold-census`) | 548 | 548 |
 
-Closed in release 1.3: the seed mask of function and layout, the corner spacing between new and held wires that no earlier trial cleared (the ECO stage's repair passes), and the tile's sign-off skew of 57.7 ps, which one register of the window's gated tree sets (`runs/release-05.rst`). Open: nothing in `signoff/pending`. The new worst hold path meets flat timing's 10 ps with nothing to spare (+10.0 ps), and flat timing rounds slack to 0.1 ps before comparing it. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck; antenna rules, which the kit does not have; the netlist simulations with delays.
+Closed in release 1.3: the seed mask of function and layout, the corner spacing between new and held wires that no earlier trial cleared (the ECO stage's repair passes), and the tile's sign-off skew of 57.7 ps, which one register of the window's gated tree sets (`runs/release-05.rst`). Open: nothing in `signoff/pending`. The new worst hold path meets flat timing's 10 ps with nothing to spare (+10.000 ps unrounded, `runs/release-05.rst`), and flat timing still compares slack rounded to 0.1 ps. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck; antenna rules, which the kit does not have; the netlist simulations with delays.
 
 Release 1.2 adds spare cells to the base layers of both levels, so that a change of function found after the masks are made can be done in metal alone (`runs/release-04.rst`). Each tile has 25 groups of 15 spare cells on a 5 by 5 grid and the top 71 along the spine, the spine's gaps between tile columns and the west, east and south strips. Each group has two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two buffers in RVT, two of the chains' own scan flops (`SDFHx1`, LVT) on the ungated clock tree and on the chains, and a tie cell that drives every spare input (the specification's section on spare cells). The top's far groups, up to 118 um from any register, are clocked through 105 clock buffers along the strips and the channels. One `make signoff` from a clean checkout with an empty build folder at commit e2007b6, with the locked limits beside the checkout (release build 10, tile run 19 and top run 33), built both levels to GDS, gave SIGNOFF PASS at `crd_tile` (27 passed) and at `crd_top` (29 passed) with `lock` passing, and passed every own check and netlist simulation, the floorplan and scan check of the spare groups on both final databases among them: `make signoff: 17 steps, 0 failed`, in 9,587 s. `signoff/pending` is empty. `signoff run --release` on build 10's databases, from the same checkout and each level with its own `--out`, then gave SIGNOFF PASS at both levels (28 and 30 passed), `lock` and `record` among them. Against release 1.1, from sign-off and the own checks:
 
