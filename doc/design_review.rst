@@ -196,6 +196,6 @@ Release 1.3 adds a per-tile seed mask to release 1.2's top as a change in metal 
      - The interface chapter states what release 1.2 does with a mask packet. The integration notes tell a host that does not know the release to follow its first mask packet with a status request before the next round header, and to send its configuration again if the status word's ``config`` field changed. A packet applies only from the next round header, so no round runs with the wrong configuration.
      - Bench ``mask`` run (a status request right after a mask packet, its ``config`` field unchanged); the interface chapter and the integration notes.
 
-All of these checks have run on release build 11 (``runs/release-05.rst``): ``lock``, ``design``, ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``equiv``, ``rtl``, ``slack`` and ``frozen`` of ``crd_top_mask`` on mask run 7, ``make eco-mask-bench-lines``, ``make config-headers``, ``make eco-mask-floorplan`` and their failing cases, and ``make flat-timing`` on the ECO'd top with the eight mask paths. The build's own sign-off run of ``crd_top_mask`` failed only on two rows still in ``signoff/pending`` under which nothing failed; after they were taken out, its ``--release`` run gave SIGNOFF PASS (31 passed, ``routing`` and ``drc`` among them).
+All of these checks have run on release builds 11 and 12 (``runs/release-05.rst``): ``lock``, ``design``, ``bench``, ``gatesim``, ``coverage``, ``mutants``, ``equiv``, ``rtl``, ``slack`` and ``frozen`` of ``crd_top_mask`` on mask runs 7 and 8, ``make eco-mask-bench-lines``, ``make config-headers``, ``make eco-mask-floorplan`` and their failing cases, and ``make flat-timing`` on the ECO'd top with the eight mask paths. Build 11's own sign-off run of ``crd_top_mask`` failed only on two rows still in ``signoff/pending`` under which nothing failed; with them taken out, build 12's own sign-off run of ``crd_top_mask`` and its ``--release`` run gave SIGNOFF PASS, ``routing`` and ``drc`` among the passes.
 
 The review also checked that the tile registers ``cfg_*`` in port registers every cycle and uses them at the round's first slice, that no locked case sets header bit 25 in a configuration header (``make config-headers`` parses every locked input case and counts its configuration headers), and that the lock check passes on a configuration of another name that includes the locked ``crd_top`` limits, so no new locked file is needed and the earlier releases still pass ``lock``.

@@ -187,4 +187,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release 1.3, the current release, is release 1.2's tiles under release 1.2's top with the seed mask made in metal on its spare cells (``runs/release-05.rst``). Release build 11's ``make signoff``, from an empty build folder, built both levels, signed off ``crd_tile`` and ``crd_top``, ran the ECO and passed every own check on the ECO'd top; its sign-off of the ECO'd top (``crd_top_mask``) failed only on two rows left in ``signoff/pending`` under which nothing failed. With those rows taken out, ``signoff run --release`` on build 11's databases gave SIGNOFF PASS at all three configurations, ``crd_tile``, ``crd_top`` and ``crd_top_mask``. No ``make signoff`` from an empty build folder has run since the rows were taken out. The new worst hold path, into the mask register, meets the 10 ps of flat timing with nothing to spare. Release 1.2, with the spare cells, is release build 10, one ``make signoff`` from an empty build folder at commit e2007b6 with the locked limits beside the checkout: SIGNOFF PASS at both levels, every own check passed, and ``signoff run --release`` on its databases passed at both levels (``runs/release-04.rst``). Release 1.1 (release build 8, commit 30cca43, ``runs/release-03.rst``) and release 1.0 (release build 5, commit b2be94c, ``runs/release-01.rst``) had passed sign-off, every own check and the release runs too. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release 1.3, the current release, is release 1.2's tiles under release 1.2's top with the seed mask made in metal on its spare cells (``runs/release-05.rst``). Release build 12's ``make signoff``, from an empty build folder at commit bf63ad1 with ``signoff/pending`` empty, built both levels, signed off ``crd_tile`` and ``crd_top``, ran the ECO, signed off the ECO'd top (``crd_top_mask``) and passed every own check on it, 33 steps and 0 failed; ``signoff run --release`` on its databases then gave SIGNOFF PASS at all three configurations. The new worst hold path, into the mask register, meets the 10 ps of flat timing with nothing to spare. Release 1.2, with the spare cells, is release build 10, one ``make signoff`` from an empty build folder at commit e2007b6 with the locked limits beside the checkout: SIGNOFF PASS at both levels, every own check passed, and ``signoff run --release`` on its databases passed at both levels (``runs/release-04.rst``). Release 1.1 (release build 8, commit 30cca43, ``runs/release-03.rst``) and release 1.0 (release build 5, commit b2be94c, ``runs/release-01.rst``) had passed sign-off, every own check and the release runs too. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.

@@ -693,7 +693,7 @@ The change needs, at the ingress, 9 flops, 8 ``AOI22``, 1 ``NAND2``, 3 ``NOR2``,
      - c3, e2, e3, n10 to n19, s10 to s19 (23)
      - 45 ``NOR2``
 
-The ingress's cells are taken nearest the ``in_config`` register from its own groups, and each tile's gate nearest its station's enable register from the station's groups. In mask runs 5 to 7 (``runs/mask-01-eco.rst``; mask run 7 is release 1.3's, ``runs/release-05.rst``) the change used the same 55 spare cells: 9 flops, 8 ``AOI22``, 1 ``NAND2``, 11 ``NOR2``, 2 inverters and 24 buffers, in groups c1, c2, n3 to n9, n11, n14, s3, s5 to s7 and s14. ``build/eco_mask/used_spares.txt`` names each cell and what it becomes, and the floorplan and scan check reads that list.
+The ingress's cells are taken nearest the ``in_config`` register from its own groups, and each tile's gate nearest its station's enable register from the station's groups. In mask runs 5 to 8 (``runs/mask-01-eco.rst``; mask runs 7 and 8 are release builds 11 and 12, ``runs/release-05.rst``) the change used the same 55 spare cells: 9 flops, 8 ``AOI22``, 1 ``NAND2``, 11 ``NOR2``, 2 inverters and 24 buffers, in groups c1, c2, n3 to n9, n11, n14, s3, s5 to s7 and s14. ``build/eco_mask/used_spares.txt`` names each cell and what it becomes, and the floorplan and scan check reads that list.
 
 Routing the change
 ~~~~~~~~~~~~~~~~~~
@@ -702,7 +702,7 @@ Every net whose pins change loses its wire: the new nets, the tie nets of the gr
 
 The router keeps its spacing rules against fixed metal but not the convex-corner rule of M2 to M4 (20 nm corner to corner). After each pass the router's own check runs over the new wires with every wire regular again (``flow/crd_top/eco_mask_check.tcl``), and lists each spot where a new wire breaks a rule against another net. The next pass repairs those spots. It reads the checked design's DEF and takes every new net and each held net at fault as an ordinary routed net with its wire, with guides one gcell around that wire, on M2 to M6, so that the router keeps every rule between them and moves only what a violation needs. Every other net stays special wiring. A clock net at fault stays special too, since the tree is frozen, and so does a net with metal above M6; its spot gets a blockage, which keeps the new wire's corner clear. At a spot between two new wires, where the router found no fault, one of them stays special with a blockage over the spot and the other is routed around it. The repair copies back every net whose wire it changed, and the held nets among them are listed in ``repaired_nets.txt``. The passes go on until the check finds nothing, eight passes at most.
 
-The change leaves the base layers and the layers above V5 as they were. ``make eco-mask-layers`` compares the ECO's GDS with release 1.2's layer by layer and names every layer that differs; on mask run 1 and on release 1.3's mask run 7 that was M1 to M6 and V1 to V5, eleven masks that the change costs, and no base layer. Sign-off's ``[frozen]`` table of ``crd_top_mask`` holds the base layers, placement, clock tree, ports, pins, pin order and outline to release 1.2's routed top, and V6 to M9 as layers.
+The change leaves the base layers and the layers above V5 as they were. ``make eco-mask-layers`` compares the ECO's GDS with release 1.2's layer by layer and names every layer that differs; on mask run 1 and on release 1.3's mask runs 7 and 8 that was M1 to M6 and V1 to V5, eleven masks that the change costs, and no base layer. Sign-off's ``[frozen]`` table of ``crd_top_mask`` holds the base layers, placement, clock tree, ports, pins, pin order and outline to release 1.2's routed top, and V6 to M9 as layers.
 
 
 Test

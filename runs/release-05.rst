@@ -1,7 +1,7 @@
 Release 1.3: the seed mask
 ==========================
 
-Release 1.3 is release 1.2's tiles under release 1.2's top with a per-tile seed mask added in metal alone on the top's spare cells. A mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own (``doc/interface.rst``, Seed mask; the specification's section on the seed mask). The RTL, the bump map, the outlines and the locked files are those of release 1.2; the change lives in ``eco/mask`` as patches that make applies to a copy of the sources, in the ECO stage ``make eco-mask`` on the routed top, and in its own sign-off configuration ``signoff/crd_top_mask.toml``. The trials that led to the ECO stage are in the record mask-01-eco.
+Release 1.3 is release 1.2's tiles under release 1.2's top with a per-tile seed mask added in metal alone on the top's spare cells. A mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own (``doc/interface.rst``, Seed mask; the specification's section on the seed mask). The RTL, the bump map, the outlines and the locked files are those of release 1.2; the change lives in ``eco/mask`` as patches that make applies to a copy of the sources, in the ECO stage ``make eco-mask`` on the routed top, and in its own sign-off configuration ``signoff/crd_top_mask.toml``. The trials that led to the ECO stage are in the record mask-01-eco. Release 1.3 is commit bf63ad1, built and signed off by release build 12 below; release build 11, the build before it, failed only its sign-off step of the ECO'd top, on two rows left in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +20,47 @@ Release 1.3 is release 1.2's tiles under release 1.2's top with a per-tile seed 
      - 4ad56a7
    * - ``signoff/pending`` emptied
      - 0de486a
+
+Release build 12
+----------------
+
+One ``make signoff`` ran in a clean clone of commit bf63ad1 with an empty build folder, with the locked files beside it and ``signoff/pending`` empty, from 22:34 to 02:07 (12,779 s). Its levels are tile run 21 and top run 35, and its ECO is mask run 8. Every step passed:
+
+.. code-block:: text
+
+    versions, tile-build, tile-signoff, top-build, mask-sources, mask-build,
+    top-signoff, mask-signoff, mask-layers, mask-floorplan, mask-flat-timing,
+    mask-tile-budgets, mask-clock-check, mask-slvt-share, mask-ir-drop,
+    mask-power-groups, mask-hold-census, mask-netlist-sim, mask-views,
+    mask-ir-maps, floorplan-final, flat-timing, tile-budgets, clock-check,
+    slvt-share, ir-drop, power-groups, hold-census, netlist-sim, four-state,
+    views, ir-maps, mask-four-state: PASS
+    02:07:09  12779 s  make signoff: 33 steps, 0 failed
+
+    SIGNOFF PASS crd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS crd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  frozen       13 of 13 items passed, 79 s
+    PASS  routing      6 of 6 items passed, 319 s
+    PASS  drc          3 of 3 items passed, 1396 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS crd_top_mask: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The build's sign-off runs wrote their figures with ``--record``, and ``runs/signoff.csv`` came out of all three byte for byte as committed, so tile run 21, top run 35 and mask run 8 repeat the sign-off figures of build 11's tile run 20, top run 34 and mask run 7. The ECO stage's own lines (``route_1.log`` to ``route_4.log``, ``check_2.log`` to ``check_4.log``) are line for line those of build 11 quoted below, and its lists of used spares and of changed, rerouted and repaired nets are the same files (compared with ``diff`` and ``cmp``). The result lines of every own check on the ECO'd top are build 11's apart from run times (the two builds' step logs compared line by line): flat timing +33.8 and +10.0 ps with the same eight mask paths, clock-check 524.9 and 66.8 ps, drop 2.065% and 2.075% at both levels, 548 hold buffers, the netlist simulation's ``tap``, ``bist``, ``bist_fault`` and ``scan`` (34 chains, longest 1,469 flops), 55 used spares in the floorplan check's ECO mode and the same eleven changed masks.
+
+From the same clone, ``signoff run --release`` on build 12's databases, each configuration with its own ``--out``, gave:
+
+.. code-block:: text
+
+    SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       13 of 13 items passed, 59 s
+    PASS  routing      6 of 6 items passed, 577 s
+    PASS  drc          3 of 3 items passed, 2350 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... setup_slack_ns=0.033769 hold_slack_ns=0.01 timed_endpoints=18500 ... rerouted_nets=108
+    SIGNOFF PASS crd_top_mask: 31 passed; not applicable: antenna, rebuilt, faults
 
 Release build 11
 ----------------
@@ -88,7 +129,7 @@ The one failing step is ``crd_top_mask``'s sign-off run, and both of its failure
     figures: ... setup_slack_ns=0.033769 hold_slack_ns=0.01 timed_endpoints=18500 ... rerouted_nets=108
     SIGNOFF PASS crd_top_mask: 31 passed; not applicable: antenna, rebuilt, faults
 
-No ``make signoff`` at 8fa955f or later has run from an empty build folder, so release 1.3's sign-off rests on build 11's ``make signoff`` together with these three release runs.
+Release build 12 then repeated the whole build from an empty folder with the rows taken out (above).
 
 The ECO in build 11
 -------------------
@@ -159,7 +200,7 @@ From sign-off and the own checks; release 1.2's figures are release build 10's, 
 
    * - Figure
      - Release 1.2 (top run 33)
-     - Release 1.3 (mask run 7)
+     - Release 1.3 (mask runs 7 and 8)
    * - Top setup at SS and hold at FF (sign-off)
      - +33.7 and +11.7 ps
      - +33.8 and +10.0 ps
@@ -203,12 +244,11 @@ From sign-off and the own checks; release 1.2's figures are release build 10's, 
 The tile's clock skew
 ---------------------
 
-Release 1.2's record left open why the tile's sign-off skew (``clock_skew_ns``, the spread of clock arrival over every clock pin at SS) rose from 36.9 to 57.7 ps. Tile run 20's sign-off timing (``timing/func/SS/sta.tsv``) gives 57.68 ps, from ``u_window.seed_bank[10]`` at 232.6 ps to ``spare_r4c2_flop_1`` at 290.2 ps. The earliest pin stands alone: it is the only sink of ``clkbuf_4_8__f_u_window.pipe_clk``, a level-4 buffer of the window's gated tree, whose other 1,118 sinks sit one level deeper, behind a leaf buffer, at 257.7 to 270.0 ps, and the next earliest pin of the whole tile is 17.0 ps later (``u_ingress.event_bank[197]``, 249.6 ps). The latest pins are the spare flops on the ungated tree's leaves: 7 of the 12 latest, the latest register of the design at 286.3 ps (``u_dispatch.read_column[3]``). Without the one early pin the spread would be 40.6 ps, and without the spare flops 53.8 ps. So the figure is set by one register that the tree builder hung on a buffer of its own, one level short of its branch, and by the spare flops only for the last 3.9 ps. Which pins set release 1.1's 36.9 ps was not read, since no build of release 1.1 is kept. The tile's port registers' spread, which the specification bounds, stayed at 14.6 ps.
+Release 1.2's record left open why the tile's sign-off skew (``clock_skew_ns``, the spread of clock arrival over every clock pin at SS) rose from 36.9 to 57.7 ps. Tile run 20's sign-off timing (``timing/func/SS/sta.tsv``) gives 57.68 ps, from ``u_window.seed_bank[10]`` at 232.6 ps to ``spare_r4c2_flop_1`` at 290.2 ps. The earliest pin stands alone: it is the only sink of ``clkbuf_4_8__f_u_window.pipe_clk``, a level-4 buffer of the window's gated tree, whose other 1,118 sinks sit one level deeper, behind a leaf buffer, at 257.7 to 270.0 ps, and the next earliest pin of the whole tile is 17.0 ps later (``u_ingress.event_bank[197]``, 249.6 ps). The latest pins are the spare flops on the ungated tree's leaves: 7 of the 12 latest, the latest register of the design at 286.3 ps (``u_dispatch.read_column[3]``). Without the one early pin the spread would be 40.6 ps, and without the spare flops 53.8 ps. So the figure is set by one register that the tree builder hung on a buffer of its own, one level short of its branch, and by the spare flops only for the last 3.9 ps. Tile run 21's timing file, from release build 12, differs from tile run 20's only in the folder of the SDC that it names (compared with ``diff``), so the same pins set the skew in release 1.3's build. Which pins set release 1.1's 36.9 ps was not read, since no build of release 1.1 is kept. The tile's port registers' spread, which the specification bounds, stayed at 14.6 ps.
 
 Not checked
 -----------
 
-- No ``make signoff`` at the commit with ``signoff/pending`` empty has run from an empty build folder; build 11's ``make signoff`` failed its ``crd_top_mask`` sign-off step on the pending rows alone, and the ECO'd top's SIGNOFF PASS is the release run's.
 - The worst hold path has no margin beyond the 10 ps (above). Flat timing rounds each slack to 0.1 ps before it compares it with the limit; a session of flat timing at FF in ``func`` alone on build 11's ECO'd top, with the worst slack printed unrounded, read +10.000112 ps, and sign-off's own figure is +0.010000 ns. The check still compares rounded figures.
 - The router's corner-spacing rule against special wiring: the repair passes rely on the router's own check of the whole area after each pass, not on the router's view in its session, which once kept a violation between two ordinary nets (mask run 6).
 - The rest of release 1.2's list stands: the SRAM's own slow and fast models, devices in LVS, antenna rules and netlist simulation with delays.

@@ -2,13 +2,13 @@
 
 Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front-end die. It watches a 48 by 32 detector lattice, one round every 49 cycles on a 32-bit stream from the readout link PHY, finds bursts by a sliding eight-round window of 3x3 event counts and a region-growing array, and sends every round on to the die-to-die PHY on a 64-bit stream with the burst's detectors erased and flagged. It is built in ASAP7 at 1.0 GHz as eight hardened tiles (`crd_tile`) under a top level (`crd_top`) that holds the spine logic, eight history SRAMs, the TAP and memory BIST.
 
-![the seed mask's change on the top's spine: the changed nets in yellow and the 55 spare cells that it uses highlighted, between the SRAMs of the tile rows (mask run 7, release 1.3)](runs/crd_top_mask.png)
+![the seed mask's change on the top's spine: the changed nets in yellow and the 55 spare cells that it uses highlighted, between the SRAMs of the tile rows (mask run 7, release build 11; mask run 8 of release build 12 used the same cells and nets)](runs/crd_top_mask.png)
 
-This is release 1.3, at commit 8fa955f. Release 1.2 stays at commit e2007b6 (release build 10, `runs/release-04.rst`), release 1.1 at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout e2007b6 && make signoff`, and the same with the other two commits, rebuild them. The RTL and the bump map are frozen and the same in all four releases, and so are the outlines of both levels.
+This is release 1.3, at commit bf63ad1 (release build 12). Release 1.2 stays at commit e2007b6 (release build 10, `runs/release-04.rst`), release 1.1 at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout e2007b6 && make signoff`, and the same with the other two commits, rebuild them. The RTL and the bump map are frozen and the same in all four releases, and so are the outlines of both levels.
 
-Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 11, one `make signoff` in a clean clone with an empty build folder and the locked limits beside it (tile run 20, top run 34, mask run 7), built both levels, gave SIGNOFF PASS at `crd_tile` and `crd_top`, ran the ECO and passed every own check on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: 33 steps, 1 failed. That one was the sign-off run of `crd_top_mask`, whose `routing` and `drc` failed only because `signoff/pending` still held their rows and nothing failed under them. With the rows taken out (0de486a) and the run's figures committed (8fa955f), `signoff run --release` on build 11's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (28 passed), `crd_top` (30 passed) and `crd_top_mask` (31 passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. No `make signoff` from an empty build folder has run since the rows were taken out. Against release 1.2, from sign-off and the own checks:
+Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 12, one `make signoff` in a clean clone of bf63ad1 with an empty build folder, the locked limits beside it and `signoff/pending` empty (tile run 21, top run 35, mask run 8), built both levels, gave SIGNOFF PASS at `crd_tile`, `crd_top` and, after the ECO, `crd_top_mask`, and passed every own check on both levels of release 1.2 and on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: `make signoff: 33 steps, 0 failed`, in 12,779 s. From the same clone, `signoff run --release` on build 12's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (28 passed), `crd_top` (30 passed) and `crd_top_mask` (31 passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. Build 12 repeated every sign-off figure of release build 11 (tile run 20, top run 34, mask run 7), the build before it, whose only failure was its sign-off step of `crd_top_mask` on two rows then left in `signoff/pending`, under which nothing failed. Against release 1.2, from sign-off and the own checks:
 
-| Figure | Release 1.2 (build 10, e2007b6) | Release 1.3 (build 11, mask run 7) |
+| Figure | Release 1.2 (build 10, e2007b6) | Release 1.3 (builds 11 and 12, mask runs 7 and 8) |
 |---|---|---|
 | Setup at SS and hold at FF, top (sign-off) | +33.7 and +11.7 ps | +33.8 and +10.0 ps; the worst hold is a new path, `u_ingress.in_payload[2]` into mask bit 2's flop |
 | Flat setup and hold (`make flat-timing`) | +33.7 and +11.4 ps | +33.8 and +10.0 ps; the eight paths from the mask register to the tiles' `cfg_enable` at least +392.8 ps setup and +82.8 ps hold |
@@ -53,7 +53,7 @@ Release 1.1 recovered the hold buffers of release 1.0, which the flow's 20 ps ho
 
 ## Targets
 
-Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), the build of release 1.2; release build 11 (tile run 20 and top run 34) repeats every sign-off figure of both levels, and the ECO'd top of release 1.3 stands in the table above. The size targets are estimates of each level's function, so the size rows compare the placed count without the spare cells with them. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
+Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), the build of release 1.2; release builds 11 and 12 (tile runs 20 and 21, top runs 34 and 35) repeat every sign-off figure of both levels, and the ECO'd top of release 1.3 stands in the table above. The size targets are estimates of each level's function, so the size rows compare the placed count without the spare cells with them. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -64,8 +64,8 @@ Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), 
 | Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
 | Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +503.7 ps setup and +67.8 ps hold, flat | bench workload, `make flat-timing` | met |
 | Tile timing, func and shift, SS and FF | all slack met | setup +19.9 ps, hold +10.5 ps | tile sign-off, run 19 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps; release 1.3's ECO'd top setup +33.8 ps, hold +10.0 ps | top sign-off, run 33; `crd_top_mask` release run, mask run 7 | met |
-| Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold; on release 1.3's ECO'd top setup +33.8 ps and hold +10.0 ps, the eight mask paths at least +392.8 ps setup and +82.8 ps hold | `make flat-timing`, build 10 and build 11 | met, release 1.3 with no margin on hold |
+| Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps; release 1.3's ECO'd top setup +33.8 ps, hold +10.0 ps | top sign-off, run 33; `crd_top_mask` release runs, mask runs 7 and 8 | met |
+| Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold; on release 1.3's ECO'd top setup +33.8 ps and hold +10.0 ps, the eight mask paths at least +392.8 ps setup and +82.8 ps hold | `make flat-timing`, build 10, builds 11 and 12 | met, release 1.3 with no margin on hold |
 | Tile input budgets | the top guarantees each tile input group at least the tile SDC's minimum input delay, flat at FF | every one of 38 groups, at least 16.9 ps over (`evb_valid`, 61.9 ps against 45 ps) | `make tile-budgets` | met |
 | Clock insertion, pin to any flop, flat | at most 595 ps | 524.9 ps | `make clock-check` | met |
 | Die-wide skew, flat | at most 100 ps | 66.8 ps | `make clock-check` | met |
@@ -115,7 +115,7 @@ Other targets:
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
-The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time, 9,587 s in release build 10, which shared it with a trial of the top for its first hour, and 11,847 s in release build 11, the first with the seed mask's steps, which shared it with routing trials of the ECO for its first two hours. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
+The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time, 9,587 s in release build 10, which shared it with a trial of the top for its first hour, 11,847 s in release build 11, the first with the seed mask's steps, which shared it with routing trials of the ECO for its first two hours, and 12,779 s in release build 12, which shared it with nothing until its last 20 minutes, when the first two release runs began beside it. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
 
 ## Layout
 
