@@ -22,13 +22,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # the flow leaves scan_en free, so that the shift paths get hold repair at the
-# mission clock
+# mission clock, and so does the shift mode, so that scan_en's own paths to
+# the SE pins and clock gates are held to the shift budget
 if {$mode eq "func"} {
   # the top holds scan_en low outside SCAN_MODE
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # the chains shift with scan_en high
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads; the abstract views are written without a driving cell,

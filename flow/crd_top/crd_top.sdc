@@ -28,13 +28,11 @@ set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # the flow leaves scan_en free, so that the shift paths get hold repair at the
-# mission clock
+# mission clock, and so does the shift mode, so that scan_en's own paths to
+# the SE pins and clock gates are held to the shift budget
 if {$mode eq "func"} {
   # the board holds scan_en low in mission mode
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # the chains shift with scan_en high
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads; the abstract views are written without a driving cell,
@@ -81,8 +79,9 @@ set_input_delay {*}$at_clk -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$at_clk -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
 
-# scan_en settles before a shift starts, so the flow, which leaves it free,
-# holds it to hold timing alone; sign-off times it in both modes
+# scan_en settles before a shift starts, so the flow, which times it at the
+# mission clock, gives it no outside delay. The shift mode holds it to the
+# scan budget, and in func it is held low, so its delay there times nothing
 if {$mode eq "flow"} {
   set_input_delay {*}$at_clk -max 0 [get_ports scan_en]
 } else {

@@ -208,9 +208,9 @@ proc eco_hold {trigger target rounds} {
   }
 }
 
-# sign-off times func and shift each alone, with scan_en held by case analysis;
-# the flow's own mode leaves scan_en free at the mission clock, and its paths to
-# the SE pins are no sign-off path
+# sign-off times func with scan_en held low, and shift with it free at 100 MHz.
+# The flow's own mode times scan_en to the SE pins at the mission clock, which
+# no sign-off mode asks of it, so the setup swaps are judged in func
 proc eco_mode {mode sdc} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $sdc
