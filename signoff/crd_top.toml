@@ -97,9 +97,9 @@ reason = "the asserted reset clears ev_ready at once, so that no word is taken w
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n is the TAP's asynchronous reset; it is released while tck is low and TMS high, so the controller stays in Test-Logic-Reset"
+reason = "trst_n is the TAP's asynchronous reset; the interface chapter (Resets) requires it low at power-up and released while tck is low and tms is 1, so the controller starts in Test-Logic-Reset and stays there"
 
 [[crossing]]
 scheme = "other"
 from = ["u_tap.test_mode", "rst_n"]
-reason = "test_mode is set by SCAN_MODE before a scan test and stays constant through it; with it set, rst_n reaches the clk registers past the synchronizer, driven by the tester; in mission mode test_mode is 0 from the TAP's reset"
+reason = "test_mode is set by SCAN_MODE before a scan test and stays constant through it; with it set, rst_n reaches the clk registers past the synchronizer, driven by the tester; in mission mode test_mode is 0 from the TAP reset that the interface chapter (Resets) requires at power-up, trst_n low"
