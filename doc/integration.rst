@@ -137,17 +137,17 @@ Budgets are taken from the mean clock arrival at the port registers, as the SDC 
 Resets
 ------
 
-``rst_n`` is the link reset, shared with both PHYs, which restart their streams at a packet boundary. It is asserted asynchronously, must stay low for at least 2 ``clk`` cycles, and is released through a two-flop synchronizer. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, and both streams are idle until 8 cycles after ``rst_n`` rises. ``trst_n`` resets the TAP alone and must stay low for at least 1 ``tck`` cycle; five ``tck`` cycles with ``tms`` at 1 do the same. The resets may overlap in any order. The interface chapter gives what each one clears. ``make four-state`` starts the RTL from unknown values and applies the resets at these minimum lengths in three orders; in release build 10 it found all 80 observed signals known after reset.
+``rst_n`` is the link reset, shared with both PHYs, which restart their streams at a packet boundary. It is asserted asynchronously, must stay low for at least 2 ``clk`` cycles, and is released through a two-flop synchronizer. With SCAN_MODE loaded it bypasses the synchronizer, so it must then stay low for at least 4 ``clk`` cycles and rise synchronously to ``clk``. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, and both streams are idle until 8 cycles after ``rst_n`` rises. ``trst_n`` resets the TAP alone. The TAP has no power-on reset, so ``trst_n`` must be low at power-up, stay low for at least 40 ns with ``tck`` running or stopped, and be released while ``tck`` is low and ``tms`` is 1. Five ``tck`` cycles with ``tms`` at 1 also reach Test-Logic-Reset, but a path through Update-DR writes the selected register on the way. The resets may overlap in any order. The interface chapter's Resets table gives each minimum length and what each reset clears. ``make four-state`` starts the RTL from unknown values and applies ``rst_n`` for 2 ``clk`` cycles and ``trst_n`` for 40 ns in three orders, without SCAN_MODE; in release build 10 it found all 80 observed signals known after reset.
 
 Test
 ----
 
-The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register (IDCODE, SCAN_MODE, MBIST_CTRL, MBIST_STATUS, BYPASS). There are no boundary-scan cells. The IDCODE's manufacturer field is 0 and must be set at chip integration.
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register (IDCODE, SCAN_MODE, MBIST_CTRL, MBIST_STATUS, BYPASS). There are no boundary-scan cells. The TAP starts in Test-Logic-Reset only through ``trst_n`` low at power-up (Resets). A board that ties ``trst_n`` high can power up with SCAN_MODE loaded, which lets ``scan_en`` act and takes ``rst_n`` past its synchronizer. The IDCODE's manufacturer field is 0 and must be set at chip integration.
 
 Memory BIST tests all eight SRAMs in parallel with March C-:
 
 1. Load MBIST_CTRL and write the start bit 0, then 1.
-2. Load MBIST_STATUS and capture ``{fail[7:0], done}`` until ``done`` reads 1. The test takes 2,560 ``clk`` cycles and a few of pipeline, after the rounds already taken have left. The ``clk`` function is held in reset with ``ev_ready`` low meanwhile.
+2. Load MBIST_STATUS and capture ``{fail[7:0], done}`` until ``done`` reads 1. The test takes 2,560 ``clk`` cycles after the rounds already taken have left, and ``ev_ready`` is low for 2,569 cycles after their last output word (the interface chapter's Memory BIST section). The ``clk`` function is held in reset meanwhile.
 3. A pass reads every fail bit 0. Tile t's SRAM is fail bit t.
 
 On release build 10's final netlists (``make netlist-sim``, zero-delay, SRAMs from the project's behavioural model), a run read ``done`` after 5 polls, held ``ev_ready`` low for 2,569 ``clk`` cycles and ended 3,440 cycles after the start write, with every fail bit 0; with one stuck-at-0 cell put into tile 5's SRAM model, it read fail bit 5 alone.
@@ -168,7 +168,7 @@ Seed mask
 
 Release 1.3 adds a per-tile seed mask to the top (the interface chapter's section on the seed mask). A host that knows it talks to release 1.3 sends a mask packet, a configuration header with bit 25 set and the mask in bits 7:0, at any packet boundary, and the mask applies from the next round header.
 
-Release 1.2 takes a mask packet as a configuration packet, and both releases give the same IDCODE and status word. A host that does not know the part's release must therefore follow its first mask packet with a status request before the next round header, and compare the status word's ``config`` field with the configuration that it sent last. Release 1.3 leaves the field unchanged. If it changed, the part is release 1.2: the host sends its configuration packet again and does without the mask. A packet applies only from the next round header, so no round runs with the wrong configuration.
+Release 1.2 takes a mask packet as a configuration packet, and both releases give the same IDCODE and status word. A host that does not know the part's release must therefore send its first mask packet with payload bits 24:8 set so that bits 24:0 differ from the configuration in force, follow it with a status request before the next round header, and compare the status word's ``config`` field with the configuration that it sent last. Release 1.3 leaves the field unchanged. If it changed, the part is release 1.2: the host sends its configuration packet again and does without the mask. A packet applies only from the next round header, so no round runs with the wrong configuration.
 
 The change is made in metal on release 1.2's spare cells, so release 1.3 has release 1.2's base layers, placement, ports, pins, clock tree and tiles. Which masks differ, and by how much, is given in the specification's section on the seed mask.
 

@@ -50,7 +50,7 @@ All ports except the TAP are synchronous to the rising edge of ``clk``.
    * - ``tck``
      - in
      - 1
-     - Test clock, 25 MHz at most, asynchronous to ``clk``.
+     - Test clock, 25 MHz at most, asynchronous to ``clk``. It is high and low for at least 20 ns each, and it may stop at 0 or 1.
    * - ``tms``
      - in
      - 1
@@ -109,7 +109,7 @@ Header word
      - payload
      - Round number in bits 15:0 for a round, the configuration word for a configuration packet, the seed mask in bits 7:0 for a mask packet, ignored for a status request.
 
-A header word of unknown kind is dropped and counted in the status packet's error count, and the next word is again in the header position. This is how ingress finds the framing again.
+A header word of unknown kind is dropped and counted in the status packet's error count, and the next word is again in the header position. Framing lost upstream is restored by ``rst_n``.
 
 Column words
 ~~~~~~~~~~~~
@@ -152,7 +152,7 @@ A configuration packet applies to every round whose header is taken after it, un
 Seed mask
 ~~~~~~~~~
 
-A mask packet is a configuration header with bit 25 set. Payload bit t is the seed mask bit of tile t, in the tile numbering of the specification's floorplan section (north tiles 0 to 3 from west to east, south tiles 4 to 7 below them). Payload bits 24:8 and header bits 27:26 are ignored. A tile whose mask bit is 0 starts no growth of its own, so a readout region that turns noisy can be kept from erasing its tile every round while the other tiles go on.
+A mask packet is a configuration header with bit 25 set. Payload bit t is the seed mask bit of tile t, in the tile numbering of the specification's floorplan section (north tiles 0 to 3 from west to east, south tiles 4 to 7 below them). Payload bits 24:8 and header bits 27:26 are ignored. A tile whose mask bit is 0 starts no growth of its own. Its events still count in its neighbours' 3x3 sums, so a noisy region at its edge can seed a neighbouring tile, and growth from there enters it.
 
 The mask applies per round in the same way as the configuration word. A round takes the mask in force when its header is taken, so a mask packet right before a round header applies to that round. Two mask packets in a row leave the second one in force. A mask packet changes neither the configuration word nor the ``config`` field of the status word, and gives no output. The mask cannot be read back. It is all ones after ``rst_n`` and after a memory BIST run, as the configuration word returns to its reset values, so a host that never sends a mask packet sees the function of release 1.2.
 
@@ -215,7 +215,7 @@ Status word
      - rounds
      - Round headers taken since reset, modulo 65,536.
 
-The status word is a snapshot taken when its request is taken, so it counts every packet ahead of the request and none after it. It leaves after the output of every round taken ahead of the request and before the output of any round taken after it.
+The status word is a snapshot taken when its request is taken, so it counts every packet ahead of the request and none after it. It leaves after the output of every round taken ahead of the request and before the output of any round taken after it. With ``out_ready`` held at 1 it leaves 8 cycles after its request is taken, or in the cycle after the last word of the rounds ahead of it, whichever is later.
 
 Detection
 ---------
@@ -233,11 +233,13 @@ Growth that reaches a fixed point before the iteration limit may stop early, whi
 Timing
 ------
 
-Throughput is one word a cycle on both streams. With ``out_ready`` held at 1, ``ev_ready`` is 1 in every cycle after reset has ended, whatever the mix of packets, except that at most four status requests may wait for output at once (a fifth waits with ``ev_ready`` at 0).
+``out_ready`` held at 1 means 1 in every cycle since the block last held no packet.
+
+Throughput is one word a cycle on both streams. With ``out_ready`` held at 1, ``ev_ready`` is 1 in every cycle after reset has ended, whatever the mix of packets, except while status requests fill their queue. Four status requests queue before the output FIFO, which holds six more words, so up to ten can wait. A request that would overflow the queue waits with ``ev_ready`` at 0.
 
 Round latency is the time from the cycle in which the last column word of a round is taken to the cycle in which the last column word of its output leaves. With ``out_ready`` held at 1 it is at most 31 cycles more than a round, which is 80 cycles at ``COLS`` = 12. The design gives ``4*COLS + 31`` cycles, 79 at ``COLS`` = 12, as measured by the bench's workload run.
 
-``ev_ready`` is 0 in a header position when two rounds are still in the tiles before dispatch, because the tiles have only two event banks. It is also 0 while a status request would overflow the queue of four, during reset and the cycles after it given below, and from the first header position after a memory BIST start until the test ends. Inside a round ``ev_ready`` stays 1.
+``ev_ready`` is 0 in a header position when two rounds are still in the tiles before dispatch, because the tiles have only two event banks. It is also 0 while a status request would overflow its queue, during reset and the cycles after it given below, and at every header position from 6 cycles after a memory BIST start's Update-DR until the test ends. Inside a round ``ev_ready`` stays 1.
 
 ``out_valid`` can fall between words of a round when ``out_ready`` has been 0, while the words behind are fetched from the tiles. With ``out_ready`` held at 1 a round's 49 words leave in consecutive cycles.
 
@@ -251,13 +253,13 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 2 ``clk`` cycles low
-     - Returns the ``clk`` function to its reset state: stream state, configuration (to its reset values), seed mask (all ones), counters, window sums, hold counts and the memory BIST sequencer. Storage that is always written before it is read (event banks, flags, the dispatch buffer) keeps its contents. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, through an asynchronous clear, and ``out_valid`` falls at the next edge. Both stay 0 until the reset has ended inside the tiles, 8 cycles after ``rst_n`` rises at the latest. The TAP is not affected.
+     - 2 ``clk`` cycles low, 4 with SCAN_MODE loaded
+     - Returns the ``clk`` function to its reset state: stream state, configuration (to its reset values), seed mask (all ones), counters, window sums, hold counts and the memory BIST sequencer. Storage that is always written before it is read (event banks, flags, the dispatch buffer) keeps its contents. ``ev_ready`` falls in the cycle in which ``rst_n`` falls, through an asynchronous clear, and ``out_valid`` falls at the next edge. Both stay 0 until the reset has ended inside the tiles, 8 cycles after ``rst_n`` rises at the latest. The TAP is not affected. With SCAN_MODE loaded, ``rst_n`` rises synchronously to ``clk``, because no synchronizer stands between it and the registers.
    * - ``trst_n``
-     - 1 ``tck`` cycle low
-     - Puts the TAP in Test-Logic-Reset, which loads IDCODE into the instruction register and clears the MBIST_CTRL start bit and ``test_mode``. ``tdo`` is 0 while ``trst_n`` is low. A memory BIST run in progress goes on, and its result stays readable. The ``clk`` domain is not affected.
+     - 40 ns low, with ``tck`` running or stopped
+     - Puts the TAP in Test-Logic-Reset, which loads IDCODE into the instruction register and clears the MBIST_CTRL start bit and ``test_mode``. ``tdo`` is 0 while ``trst_n`` is low. A memory BIST run in progress goes on, and its result stays readable. The ``clk`` domain is not affected. ``trst_n`` must be low at power-up, and is released while ``tck`` is low and ``tms`` is 1.
 
-The readout PHY and the die-to-die PHY are reset with ``rst_n`` and restart their streams at a packet boundary. The first word offered after reset is taken as a header. Five ``tck`` cycles with ``tms`` at 1 also reach Test-Logic-Reset, as the IEEE 1149.1 state machine defines, with the same effect as ``trst_n``.
+The readout PHY and the die-to-die PHY are reset with ``rst_n`` and restart their streams at a packet boundary. The first word offered after reset is taken as a header. Five ``tck`` cycles with ``tms`` at 1 also reach Test-Logic-Reset, as the IEEE 1149.1 state machine defines, and Test-Logic-Reset has the effect given for ``trst_n``. A path that passes Update-DR writes the selected register on the way, so a 1 shifted into MBIST_CTRL starts a run.
 
 Resets may overlap in any order. After ``rst_n`` and ``trst_n`` together, both domains start from their reset state.
 
@@ -308,14 +310,16 @@ Writing the start bit from 0 to 1 starts one memory BIST run. The start bit cros
 
 A run goes through these steps:
 
-1. From the next header position, ``ev_ready`` stays 0.
+1. ``ev_ready`` is 0 at every header position from 6 ``clk`` cycles after Update-DR.
 2. Every packet already taken leaves on the output stream. The output stream ends at a packet boundary. This step waits for ``out_ready`` as long as it takes.
 3. The ``clk`` function is held in reset and all eight history SRAMs are tested in parallel with a March C- sequence over all 256 words, with data backgrounds of all zeros and all ones.
 4. The function leaves reset as after ``rst_n``. The configuration returns to its reset values, the counters restart from 0, and the first eight rounds after the test do not subtract old counts.
 
 ``done`` reads 1 once a run has ended, and ``fail[t]`` reads 1 when the SRAM of tile t gave a wrong word. Tile numbering is given in the specification's floorplan section (north tiles 0 to 3 from west to east, south tiles 4 to 7). ``done`` and the fail bits cross into the ``tck`` domain through a synchronizer on ``done``, and the fail bits are captured only when the synchronized ``done`` is 1, otherwise as 0. Starting a run clears ``done`` and the fail bits. A start while a run is draining or testing is ignored. A run cut short by ``rst_n`` reads ``done`` = 0 until another run ends. Because ``done`` crosses through two ``tck`` flops, a capture within two ``tck`` cycles after ``rst_n`` falls can still read the old ``done`` with the fail bits already cleared, so status is read at least two ``tck`` cycles after a reset.
 
-The test itself takes 2,560 cycles, one March operation a cycle, plus a few cycles of pipeline. ``done`` rises in the cycle in which the function is released.
+The test itself takes 2,560 cycles, one March operation a cycle. ``ev_ready`` stays 0 for 2,569 cycles after the drain's last output word leaves, or for 2,573 cycles after Update-DR when nothing drains. ``done`` rises in the cycle in which the function is released.
+
+A start bit written while ``rst_n`` is low, or within 2 ``clk`` cycles after it rises, may start no run. A start bit cleared by ``trst_n`` within 3 ``clk`` cycles of its Update-DR may start no run.
 
 Where requests meet
 -------------------

@@ -111,7 +111,7 @@ Other targets:
 | `make power-groups` | each level's power at the workload by group of cells (clock network, registers, combinational logic, macros, spare cells), from its sign-off power run; `make power-groups-fails` shows it failing |
 | `make ir-maps` | pictures of the static drop at 1.25x per rail for the tile, the top and both together, from `make ir-drop`; `make ir-maps-fails` shows it stop on a broken report |
 | `make netlist-sim` | the whole chip's final netlist in Verilator, zero-delay: TAP, memory BIST through the TAP, scan shift through all chains; `make netlist-sim-fails` shows each failing |
-| `make four-state` | the RTL in Icarus from an unknown start, resets at their minimum lengths |
+| `make four-state` | the RTL in Icarus from an unknown start, `rst_n` low for 2 `clk` cycles and `trst_n` for 40 ns, without SCAN_MODE |
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
