@@ -6,13 +6,13 @@ crd_tile,cell_area_um2,4219.86
 crd_tile,core_area_um2,6301.18
 crd_tile,die_area_um2,6648.77
 crd_tile,excepted_endpoints,0
-crd_tile,exceptions,2
+crd_tile,exceptions,1
 crd_tile,hold_slack_ns,0.010536
 crd_tile,period_ns,1
 crd_tile,power_mw,2.92098
 crd_tile,setup_slack_ns,0.019871
 crd_tile,synth_cells,27293
-crd_tile,timed_endpoints,20402
+crd_tile,timed_endpoints,25455
 crd_tile,wire_length_um,179020
 crd_top,bench_round_cycles,49
 crd_top,bench_round_latency,79
@@ -21,7 +21,7 @@ crd_top,cell_area_um2,2147.91
 crd_top,core_area_um2,91989.7
 crd_top,die_area_um2,93344.6
 crd_top,excepted_endpoints,9144
-crd_top,exceptions,8
+crd_top,exceptions,7
 crd_top,hold_slack_ns,0.011665
 crd_top,max_delays_ns,11
 crd_top,period_ns,1
