@@ -39,7 +39,7 @@ crd_top_mask,cell_area_um2,2147.91
 crd_top_mask,core_area_um2,91989.7
 crd_top_mask,die_area_um2,93344.6
 crd_top_mask,excepted_endpoints,9208
-crd_top_mask,exceptions,8
+crd_top_mask,exceptions,7
 crd_top_mask,hold_slack_ns,0.01
 crd_top_mask,max_delays_ns,11
 crd_top_mask,period_ns,1
