@@ -102,7 +102,7 @@ The plan to recover the hold buffers of release 1.0 had the same kind of review 
    * - H2
      - Once the tile's ECO repairs hold, it routes the whole tile again from the guides, which cost the top 10.9 ps of setup in release build 1. The tile had no SLVT swap, and the resizer cannot repair setup on a routed block, so all eight copies could lose most of their setup margin.
      - Serious
-     - Both levels' ECO stages end with SLVT swaps to the 10 ps setup margin, timed on the sign-off ``func`` mode, since the flow's own mode leaves ``scan_en`` free at 1 GHz and its worst tile path, ``scan_en`` to an SE pin, is timed in no sign-off mode.
+     - Both levels' ECO stages end with SLVT swaps to the 10 ps setup margin, timed on the sign-off ``func`` mode, since the flow's own mode times ``scan_en`` at 1 GHz and its worst tile path, ``scan_en`` to an SE pin, has the 10 ns period in sign-off's ``shift`` mode.
      - Release 1.1 build record (tile ECO log lines); tile sign-off setup.
    * - H3
      - A lockup latch in a chain: sign-off's structure check allows no unlisted latch, the floorplan and scan check counts a latch as a non-scan flop and breaks the chain there, and the netlist chain tracer stops at it, so ``make netlist-sim`` fails. The top is already stitched branch by branch and has few gated flops.

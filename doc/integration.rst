@@ -132,7 +132,7 @@ Port timing
      - 5 ns in scan shift
      - ``clk`` at 100 MHz
 
-Budgets are taken from the mean clock arrival at the port registers, as the SDC of each mode states. The uncertainty is 30 ps for setup and 8 ps for hold. In release build 10 every port path met its budget within the top's worst slack of +33.7 ps (setup, SS) and +11.7 ps (hold, FF), in both modes; the worst setup path is the input ``ev_valid`` to station 0's ``evb_config[11]`` register. The top's worst hold path is a scan link inside the top, from a spare flop; sign-off's report names no port's worst hold path apart from it, and none was read (release build 8's was ``ev_data[26]`` to station 0's ``evb_south[6]`` register).
+Budgets are taken from the mean clock arrival at the port registers, as the SDC of each mode states. The uncertainty is 30 ps for setup and 8 ps for hold. ``scan_en`` is held at 0 in mission mode and timed in scan shift, where it reaches the SE pin of every scan flop and the test enable of every clock gate. In release build 13 every port path met its budget within the top's worst slack of +33.7 ps (setup, SS) and +11.7 ps (hold, FF), in both modes; the worst setup path is the input ``ev_valid`` to station 0's ``evb_config[11]`` register. ``scan_en`` met its 5 ns with at least +4,127.9 ps of setup at SS and +41.9 ps of hold at FF, and the tiles' own ``scan_en`` paths met the 6 ns that their SDC allows at their pins with +3,555.6 and +15.0 ps. The top's worst hold path is a scan link inside the top, from a spare flop; sign-off's report names no port's worst hold path apart from it, and none was read (release build 8's was ``ev_data[26]`` to station 0's ``evb_south[6]`` register).
 
 Resets
 ------
@@ -187,4 +187,4 @@ The SRAM has a typical Liberty view only. Every path into or out of an SRAM is t
 What is not signed off
 ----------------------
 
-Release 1.3, the current release, is release 1.2's tiles under release 1.2's top with the seed mask made in metal on its spare cells (``runs/release-05.rst``). Release build 12's ``make signoff``, from an empty build folder at commit bf63ad1 with ``signoff/pending`` empty, built both levels, signed off ``crd_tile`` and ``crd_top``, ran the ECO, signed off the ECO'd top (``crd_top_mask``) and passed every own check on it, 33 steps and 0 failed; ``signoff run --release`` on its databases then gave SIGNOFF PASS at all three configurations. The new worst hold path, into the mask register, meets the 10 ps of flat timing with nothing to spare. Release 1.2, with the spare cells, is release build 10, one ``make signoff`` from an empty build folder at commit e2007b6 with the locked limits beside the checkout: SIGNOFF PASS at both levels, every own check passed, and ``signoff run --release`` on its databases passed at both levels (``runs/release-04.rst``). Release 1.1 (release build 8, commit 30cca43, ``runs/release-03.rst``) and release 1.0 (release build 5, commit b2be94c, ``runs/release-01.rst``) had passed sign-off, every own check and the release runs too. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.
+Release 1.3, the current release, is release 1.2's tiles under release 1.2's top with the seed mask made in metal on its spare cells (``runs/release-05.rst``). Its SDCs time ``scan_en`` in scan shift since commit 041678a (``runs/release-06.rst``). Release build 13's ``make signoff``, from an empty build folder at commit 134ff3e with ``signoff/pending`` empty, built both levels, signed off ``crd_tile`` and ``crd_top``, ran the ECO, signed off the ECO'd top (``crd_top_mask``) and passed every own check on it, 33 steps and 0 failed; ``signoff run --release`` on its databases then gave SIGNOFF PASS at all three configurations. Its layout equals release build 12's (commit bf63ad1) byte for byte. The new worst hold path, into the mask register, meets the 10 ps of flat timing with nothing to spare. Release 1.2, with the spare cells, is release build 10, one ``make signoff`` from an empty build folder at commit e2007b6 with the locked limits beside the checkout: SIGNOFF PASS at both levels, every own check passed, and ``signoff run --release`` on its databases passed at both levels (``runs/release-04.rst``). Release 1.1 (release build 8, commit 30cca43, ``runs/release-03.rst``) and release 1.0 (release build 5, commit b2be94c, ``runs/release-01.rst``) had passed sign-off, every own check and the release runs too. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck (sign-off traced metal and vias to the cells' pins); antenna rules, which the kit does not have; the netlist simulations with delays.

@@ -361,9 +361,11 @@ The top guarantees a minimum delay at each tile input, counted like the tile's o
 Timing closure
 --------------
 
+Sign-off times two modes from one SDC a level. In ``func`` ``scan_en`` is held at 0 by case analysis. In ``shift`` ``clk`` runs at 100 MHz and ``scan_en`` is free, so that its paths to the SE pin of every scan flop and the test enable of every clock gate are held to the scan ports' 5 ns at the top and 6 ns at the tile's pin. The flow's own mode also leaves ``scan_en`` free, at 1 GHz, so that the shift paths get hold repair.
+
 Both levels are repaired at the slow and fast corners in one session, with the macros' views at each corner. Until routing, repair works on estimated parasitics. The ECO stage (``flow/lib/eco.tcl``, run by each level's ``eco.tcl`` before the filler cells) then extracts a copy of the routed block, in a session of its own because extraction rewrites the wires it reads, on the same basis as sign-off: the kit's extraction rules with the cut resistances of the platform's RC settings, and the one SPEF read for each corner. Port budgets are taken again from the routed tree.
 
-Hold is repaired to 12 ps on estimates. Where extraction then reads hold under 10.5 ps, the ECO puts delay buffers in front of every endpoint under 12 ps, as many as its extracted slack asks for at 10 ps a buffer (a BUFx2 adds at least 12.2 ps at FF), with every placed cell locked. It then routes the block again in detail from its guides and extracts it again, and it runs a second round if routing again leaves hold under 10.5 ps. An endpoint whose setup slack cannot take its buffers at 30 ps each first has the cells of its worst setup path moved to SLVT, and it is left and named in the log only when that does not make the room. In release build 6 such an endpoint (``evb_north[4]`` of station 0, 35.6 ps of setup for one buffer) was left at 9.8 ps of hold, because the swaps came only after the hold rounds. After each routing pass and at the end of the stage, the driver of any pin over the slew limit also takes its SLVT flavour, which drives the same wire harder. Routing again from the guides had taken one 76 um net of the top to 0.3375 ns against 0.32 ns in build 6. ``repair_timing`` is not used there, because a net that it changes loses its extracted parasitics to a placement estimate: in a trial of the top, the estimate read a station-to-station path 10 ps slower than it routes, so the resizer took the path as repaired and two rounds left it at +3.9 ps. The resizer cannot repair setup on the routed block, because it stops in the global router there, so the stage ends by moving the cells of every path under 10 ps of setup in the ``func`` mode to the SLVT flavour of their own footprint (``flow/lib/vt_swap.tcl``). The flavours differ only in their implant layers, so no wire changes and the extracted parasitics stay valid. A pass of swaps that would take hold under 10.5 ps is taken back. The swaps are timed in ``func``, as sign-off times it, because the flow's own mode leaves ``scan_en`` free at 1 GHz, and the tile's worst path there, ``scan_en`` to an SE pin, is timed in no sign-off mode.
+Hold is repaired to 12 ps on estimates. Where extraction then reads hold under 10.5 ps, the ECO puts delay buffers in front of every endpoint under 12 ps, as many as its extracted slack asks for at 10 ps a buffer (a BUFx2 adds at least 12.2 ps at FF), with every placed cell locked. It then routes the block again in detail from its guides and extracts it again, and it runs a second round if routing again leaves hold under 10.5 ps. An endpoint whose setup slack cannot take its buffers at 30 ps each first has the cells of its worst setup path moved to SLVT, and it is left and named in the log only when that does not make the room. In release build 6 such an endpoint (``evb_north[4]`` of station 0, 35.6 ps of setup for one buffer) was left at 9.8 ps of hold, because the swaps came only after the hold rounds. After each routing pass and at the end of the stage, the driver of any pin over the slew limit also takes its SLVT flavour, which drives the same wire harder. Routing again from the guides had taken one 76 um net of the top to 0.3375 ns against 0.32 ns in build 6. ``repair_timing`` is not used there, because a net that it changes loses its extracted parasitics to a placement estimate: in a trial of the top, the estimate read a station-to-station path 10 ps slower than it routes, so the resizer took the path as repaired and two rounds left it at +3.9 ps. The resizer cannot repair setup on the routed block, because it stops in the global router there, so the stage ends by moving the cells of every path under 10 ps of setup in the ``func`` mode to the SLVT flavour of their own footprint (``flow/lib/vt_swap.tcl``). The flavours differ only in their implant layers, so no wire changes and the extracted parasitics stay valid. A pass of swaps that would take hold under 10.5 ps is taken back. The swaps are timed in ``func``, as sign-off times it, because the flow's own mode times ``scan_en`` at 1 GHz, and the tile's worst path there, ``scan_en`` to an SE pin, has the 10 ns period in sign-off's ``shift`` mode.
 
 .. list-table::
    :header-rows: 1

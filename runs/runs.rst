@@ -607,6 +607,30 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 27,930
      - 4,220
      - release-05
+   * - crd_tile
+     - 22
+     - 12
+     - 6_final
+     - +19.9
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 27,930
+     - 4,220
+     - release-06
+   * - crd_tile
+     - 23
+     - 12
+     - 6_final
+     - +19.9
+     - 0
+     - +10.5
+     - 
+     - 0
+     - 27,930
+     - 4,220
+     - release-06
    * - crd_top
      - 26
      - 12
@@ -727,6 +751,30 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 14,655
      - 60,956
      - release-05
+   * - crd_top
+     - 36
+     - 12
+     - 6_final
+     - +33.7
+     - 0
+     - +11.7
+     - 
+     - 0
+     - 14,655
+     - 60,956
+     - release-06
+   * - crd_top
+     - 37
+     - 12
+     - 6_final
+     - +33.7
+     - 0
+     - +11.7
+     - 
+     - 0
+     - 14,655
+     - 60,956
+     - release-06
    * - crd_top_mask
      - 1
      - 12
@@ -823,11 +871,37 @@ Every run that decided something, with its record. Timing is at SS for setup and
      - 14,655
      - 60,956
      - release-05
+   * - crd_top_mask
+     - 9
+     - 12
+     - 6_final
+     - +33.8
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 14,655
+     - 60,956
+     - release-06
+   * - crd_top_mask
+     - 10
+     - 12
+     - 6_final
+     - +33.8
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 14,655
+     - 60,956
+     - release-06
 
-Tile run 19 and top run 33 (release build 10, at commit e2007b6, with sign-off's figures) are release 1.2, the current release, with the spare cells; tile run 19 equals tile run 18, and top run 33 top run 32, in their final netlists. Tile run 14 and top run 25 (release build 8, at commit 30cca43, with sign-off's figures) are release 1.1; tile run 14 equals tile run 13, and top run 25 top run 24, in every figure of the ECO stage. Tile run 9 and top run 18 (release build 5, on a replaced build machine) are release 1.0. Tile run 10 and top run 19 are release 1.1's trial, whose rows give the ECO stage's own figures (``func`` setup, extracted hold) and the cell count and area of the flow's final report; tile run 11 and top run 20 are release build 6's, with sign-off's figures (the top's sign-off failed on one net's slew). Tile run 12 and top run 23 are release build 7's, at commit 93d7286, with sign-off's figures (both levels signed off; the build failed only ``tile-budgets``). Tile run 13 and top run 24 are the trial of commit a083f44, with the ECO stage's own figures. Top runs 21 and 22 are trials of the top's ECO stage and SRAM clocks on release build 6's tile views: run 21 gives the ECO stage's own figures, and run 22 a sign-off run's (not signed off only because of the then stale open item on slew and its unrecorded figures). Tile run 8 and top run 17 (release build 3) equal tile run 7 and top run 16 in every figure. The top's area counts its 58,808 um2 of SRAMs and tiles. Rows of run 11 before ``6_final`` come from ``make top-figures``, on the flow's constraints and the stage's own parasitics. The pictures are ``crd_tile_routed.png`` (tile run 14), ``crd_top_routed.png`` (top run 12, macros and the M8 and M9 grid), ``crd_top_clock.png`` (top run 12, clock nets on M4 to M7), ``crd_tile_placed.png`` (tile run 5), ``crd_top_placed.png`` (top run 8) and ``crd_top_floorplan.png`` (top run 25: tiles, SRAMs, spine cells and the clock nets on M2 to M7). ``ir_{tile,top,both}_{VDD,VSS}.png`` are the static drop maps of release build 10 at 1.25 times the workload's power, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from ``make ir-drop``'s node voltages; each picture's title gives its worst drop.
+Tile run 19 and top run 33 (release build 10, at commit e2007b6, with sign-off's figures) are release 1.2, with the spare cells; tile run 19 equals tile run 18, and top run 33 top run 32, in their final netlists. Tile run 14 and top run 25 (release build 8, at commit 30cca43, with sign-off's figures) are release 1.1; tile run 14 equals tile run 13, and top run 25 top run 24, in every figure of the ECO stage. Tile run 9 and top run 18 (release build 5, on a replaced build machine) are release 1.0. Tile run 10 and top run 19 are release 1.1's trial, whose rows give the ECO stage's own figures (``func`` setup, extracted hold) and the cell count and area of the flow's final report; tile run 11 and top run 20 are release build 6's, with sign-off's figures (the top's sign-off failed on one net's slew). Tile run 12 and top run 23 are release build 7's, at commit 93d7286, with sign-off's figures (both levels signed off; the build failed only ``tile-budgets``). Tile run 13 and top run 24 are the trial of commit a083f44, with the ECO stage's own figures. Top runs 21 and 22 are trials of the top's ECO stage and SRAM clocks on release build 6's tile views: run 21 gives the ECO stage's own figures, and run 22 a sign-off run's (not signed off only because of the then stale open item on slew and its unrecorded figures). Tile run 8 and top run 17 (release build 3) equal tile run 7 and top run 16 in every figure. The top's area counts its 58,808 um2 of SRAMs and tiles. Rows of run 11 before ``6_final`` come from ``make top-figures``, on the flow's constraints and the stage's own parasitics. The pictures are ``crd_tile_routed.png`` (tile run 14), ``crd_top_routed.png`` (top run 12, macros and the M8 and M9 grid), ``crd_top_clock.png`` (top run 12, clock nets on M4 to M7), ``crd_tile_placed.png`` (tile run 5), ``crd_top_placed.png`` (top run 8) and ``crd_top_floorplan.png`` (top run 25: tiles, SRAMs, spine cells and the clock nets on M2 to M7). ``ir_{tile,top,both}_{VDD,VSS}.png`` are the static drop maps of release build 10 at 1.25 times the workload's power, drawn by ``scripts/ir_maps.py`` (``make ir-maps``) from ``make ir-drop``'s node voltages; each picture's title gives its worst drop.
 
 Tile runs 15 to 17 and top runs 26 to 28 are trials of the spare flops' clocks and chains, stopped after the tree step or, for top run 27, after the ECO stage (on release 1.1's tile views): their hold-buffer counts after the tree are in the record release-04. Tile run 18 and top run 29 are release build 9's, at commit 142b87b, with sign-off's figures: the tile signed off, and the top failed only sign-off's clock slew at its far spare flops (the build also failed ``clock-check`` on skew). Both counts of cells include the spare cells (375 in the tile, 1,065 at the top). Top runs 30 and 31 are trials of the far spare flops' clock chains on release build 9's tile views: run 30 (08b276b) was stopped after the tree, and run 31 (3ca5d8a) passed ``clock-check`` and ``flat-timing`` and failed sign-off's ``clocks`` on two spare flop clock pins (71.6 ps of slew). Top run 32 (7b3a5ef, on release build 9's tile views) is the trial of the single-buffer chains' new first buffer, with the ECO stage's own figures; sign-off's ``clocks`` alone passed on it. ``crd_tile_spares.png`` (tile run 18, the same layout as tile run 19) and ``crd_top_spares.png`` (top run 33, with the clock nets on M2 to M7) mark the spare groups in yellow, drawn by ``make tile-image`` and ``make top-image``.
 
-Tile run 21, top run 35 and mask run 8 are release build 12's (commit bf63ad1, from an empty build folder; the record release-05), with sign-off's figures: release 1.3. They equal tile run 20, top run 34 and mask run 7 in every sign-off figure, and the ECO stage of mask run 8 repeated mask run 7's passes line for line. Tile run 20, top run 34 and mask run 7 are release build 11's (commit 4ad56a7 for every file that its steps used; the record release-05), with sign-off's figures, the build before. Tile run 20 and top run 34 equal tile run 19 and top run 33 in every sign-off figure. Mask run 7 is the seed mask's ECO on top run 34, and its figures are from the release run of ``crd_top_mask``; its DRC column counts the routing check's violations. Mask run 6 (the ECO stage's repair passes, on top run 33) ended at the router's own check with no violation, and no sign-off ran on it; its DRC column is that check's. ``crd_top_mask.png`` (mask run 7, drawn by ``make eco-mask-image``) shows the area of the change: the changed nets in yellow and the used spare cells in the second highlight colour.
+Tile run 21, top run 35 and mask run 8 are release build 12's (commit bf63ad1, from an empty build folder; the record release-05), with sign-off's figures: release 1.3 at bf63ad1. They equal tile run 20, top run 34 and mask run 7 in every sign-off figure, and the ECO stage of mask run 8 repeated mask run 7's passes line for line. Tile run 20, top run 34 and mask run 7 are release build 11's (commit 4ad56a7 for every file that its steps used; the record release-05), with sign-off's figures, the build before. Tile run 20 and top run 34 equal tile run 19 and top run 33 in every sign-off figure. Mask run 7 is the seed mask's ECO on top run 34, and its figures are from the release run of ``crd_top_mask``; its DRC column counts the routing check's violations. Mask run 6 (the ECO stage's repair passes, on top run 33) ended at the router's own check with no violation, and no sign-off ran on it; its DRC column is that check's. ``crd_top_mask.png`` (mask run 7, drawn by ``make eco-mask-image``) shows the area of the change: the changed nets in yellow and the used spare cells in the second highlight colour.
+
+Tile run 22, top run 36 and mask run 9 are release build 13's (commit 134ff3e, from an empty build folder; the record release-06), with sign-off's figures: release 1.3 at 6463676. Their SDCs time ``scan_en`` in scan shift, and every figure of the table equals release build 12's. Tile run 23, top run 37 and mask run 10 are the layout stages of a clean clone of commit 96c8fca, release 1.3's files, built beside them on the same machine from an empty build folder and timed by sign-off's timing group alone, with the SDCs that held ``scan_en`` in both modes. Their databases equal those of tile run 22, top run 36 and mask run 9 byte for byte, dates aside.
 
 Mask runs 1 to 5 take the seed mask's ECO stage (``make eco-mask``) on top run 33's routed database, release 1.2's, and none was made from an empty build folder. Mask runs 1 and 2 ran the ECO stage as it stood before commit 443b150 (run 2 without the buffer after each take and keep ``NOR2``, run 1 also without the buffers at far loads) and were judged by sign-off's configuration ``crd_top_mask`` without its bench-based checks; run 1's figures beyond its cell count were not kept, and run 2's DRC column counts sign-off's corner-spacing misses at the routing check (the deck found 21). Mask runs 3 and 4 (at 443b150 and with the blockage passes) and mask run 5 (2f98b31) were stopped in the ECO stage's routing passes, and no sign-off ran on them. Every mask run added, removed, moved and resized no cell, so its cell count is top run 33's.

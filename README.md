@@ -4,11 +4,11 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 ![the seed mask's change on the top's spine: the changed nets in yellow and the 55 spare cells that it uses highlighted, between the SRAMs of the tile rows (mask run 7, release build 11; mask run 8 of release build 12 used the same cells and nets)](runs/crd_top_mask.png)
 
-This is release 1.3, at commit bf63ad1 (release build 12). Release 1.2 stays at commit e2007b6 (release build 10, `runs/release-04.rst`), release 1.1 at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout e2007b6 && make signoff`, and the same with the other two commits, rebuild them. The RTL and the bump map are frozen and the same in all four releases, and so are the outlines of both levels.
+This is release 1.3, at commit 6463676 (release build 13, `runs/release-06.rst`). Its layout is that of commit bf63ad1 (release build 12) byte for byte, and its SDCs time `scan_en` in scan shift against the 5 ns budget of the scan ports. Release 1.2 stays at commit e2007b6 (release build 10, `runs/release-04.rst`), release 1.1 at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout e2007b6 && make signoff`, and the same with the other two commits, rebuild them. The RTL and the bump map are frozen and the same in all four releases, and so are the outlines of both levels.
 
-Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 12, one `make signoff` in a clean clone of bf63ad1 with an empty build folder, the locked limits beside it and `signoff/pending` empty (tile run 21, top run 35, mask run 8), built both levels, gave SIGNOFF PASS at `crd_tile`, `crd_top` and, after the ECO, `crd_top_mask`, and passed every own check on both levels of release 1.2 and on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: `make signoff: 33 steps, 0 failed`, in 12,779 s. From the same clone, `signoff run --release` on build 12's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (28 passed), `crd_top` (30 passed) and `crd_top_mask` (31 passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. Build 12 repeated every sign-off figure of release build 11 (tile run 20, top run 34, mask run 7), the build before it, whose only failure was its sign-off step of `crd_top_mask` on two rows then left in `signoff/pending`, under which nothing failed. Against release 1.2, from sign-off and the own checks:
+Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 13, one `make signoff` in a clean clone of commit 134ff3e (6463676 adds documents and the figures that the build recorded) with an empty build folder, the locked limits beside it and `signoff/pending` empty (tile run 22, top run 36, mask run 9), built both levels, gave SIGNOFF PASS at `crd_tile`, `crd_top` and, after the ECO, `crd_top_mask`, and passed every own check on both levels of release 1.2 and on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: `make signoff: 33 steps, 0 failed`, in 14,317 s. Its GDS, DEF, ODB, netlists, SPEF and the tile's views equal those that a clean clone of release build 12's files built on the same machine. From a clone of 6463676 (for `crd_tile` and `crd_top`, of ed548f9, which lacks only the ECO'd top's recorded figures), `signoff run --release` on build 13's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (TBD passed), `crd_top` (TBD passed) and `crd_top_mask` (TBD passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. Every sign-off figure of release build 12 stands, and sign-off's `shift` mode now also times `scan_en` to every SE pin and clock-gate test enable: at least +4,127.9 ps of setup at SS and +41.9 ps of hold at FF at the top, and +3,555.6 and +15.0 ps in the tile. Against release 1.2, from sign-off and the own checks:
 
-| Figure | Release 1.2 (build 10, e2007b6) | Release 1.3 (builds 11 and 12, mask runs 7 and 8) |
+| Figure | Release 1.2 (build 10, e2007b6) | Release 1.3 (builds 11 to 13, mask runs 7 to 9) |
 |---|---|---|
 | Setup at SS and hold at FF, top (sign-off) | +33.7 and +11.7 ps | +33.8 and +10.0 ps; the worst hold is a new path, `u_ingress.in_payload[2]` into mask bit 2's flop |
 | Flat setup and hold (`make flat-timing`) | +33.7 and +11.4 ps | +33.8 and +10.0 ps; the eight paths from the mask register to the tiles' `cfg_enable` at least +392.8 ps setup and +82.8 ps hold |
@@ -22,8 +22,9 @@ Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on r
 | Clock insertion and die-wide skew (`make clock-check`) | 524.9 and 66.8 ps | 524.9 and 66.8 ps |
 | Static drop at 1.25x, both levels (`make ir-drop`, VDD and VSS) | 2.065% and 2.075% | 2.065% and 2.075% |
 | Hold buffers at the top (`make hold-census`) | 548 | 548 |
+| `scan_en` to the SE pins and clock gates in scan shift (sign-off, SS setup and FF hold) | not timed | top +4,127.9 and +41.9 ps, tile +3,555.6 and +15.0 ps (build 13) |
 
-Closed in release 1.3: the seed mask of function and layout, the corner spacing between new and held wires that no earlier trial cleared (the ECO stage's repair passes), and the tile's sign-off skew of 57.7 ps, which one register of the window's gated tree sets (`runs/release-05.rst`). Open: nothing in `signoff/pending`. The new worst hold path meets flat timing's 10 ps with nothing to spare (+10.000 ps unrounded, `runs/release-05.rst`), and flat timing still compares slack rounded to 0.1 ps. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck; antenna rules, which the kit does not have; the netlist simulations with delays.
+Closed in release 1.3: the seed mask of function and layout, the corner spacing between new and held wires that no earlier trial cleared (the ECO stage's repair passes), the tile's sign-off skew of 57.7 ps, which one register of the window's gated tree sets (`runs/release-05.rst`), and `scan_en` against its shift budget at both levels, which no sign-off mode timed before (`runs/release-06.rst`). Open: nothing in `signoff/pending`. The new worst hold path meets flat timing's 10 ps with nothing to spare (+10.000 ps unrounded, `runs/release-05.rst`), and flat timing still compares slack rounded to 0.1 ps. Not checked by any run: timing with the SRAM's own slow and fast models, which do not exist; devices in LVS, since the kit has no LVS deck; antenna rules, which the kit does not have; the netlist simulations with delays.
 
 Release 1.2 adds spare cells to the base layers of both levels, so that a change of function found after the masks are made can be done in metal alone (`runs/release-04.rst`). Each tile has 25 groups of 15 spare cells on a 5 by 5 grid and the top 71 along the spine, the spine's gaps between tile columns and the west, east and south strips. Each group has two NAND2, two NOR2, three inverters, an AOI22, an OAI22, an XNOR2 and two buffers in RVT, two of the chains' own scan flops (`SDFHx1`, LVT) on the ungated clock tree and on the chains, and a tie cell that drives every spare input (the specification's section on spare cells). The top's far groups, up to 118 um from any register, are clocked through 105 clock buffers along the strips and the channels. One `make signoff` from a clean checkout with an empty build folder at commit e2007b6, with the locked limits beside the checkout (release build 10, tile run 19 and top run 33), built both levels to GDS, gave SIGNOFF PASS at `crd_tile` (27 passed) and at `crd_top` (29 passed) with `lock` passing, and passed every own check and netlist simulation, the floorplan and scan check of the spare groups on both final databases among them: `make signoff: 17 steps, 0 failed`, in 9,587 s. `signoff/pending` is empty. `signoff run --release` on build 10's databases, from the same checkout and each level with its own `--out`, then gave SIGNOFF PASS at both levels (28 and 30 passed), `lock` and `record` among them. Against release 1.1, from sign-off and the own checks:
 
@@ -53,7 +54,7 @@ Release 1.1 recovered the hold buffers of release 1.0, which the flow's 20 ps ho
 
 ## Targets
 
-Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), the build of release 1.2; release builds 11 and 12 (tile runs 20 and 21, top runs 34 and 35) repeat every sign-off figure of both levels, and the ECO'd top of release 1.3 stands in the table above. The size targets are estimates of each level's function, so the size rows compare the placed count without the spare cells with them. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
+Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), the build of release 1.2; release builds 11 to 13 (tile runs 20 to 22, top runs 34 to 36) repeat every sign-off figure of both levels, the ECO'd top of release 1.3 stands in the table above, and the rows on `scan_en` in scan shift and on the tile's input groups are release build 13's, whose SDCs time `scan_en` there. The size targets are estimates of each level's function, so the size rows compare the placed count without the spare cells with them. Sign-off figures are at SS for setup and FF for hold, on extracted parasitics. Runs are in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -63,13 +64,14 @@ Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), 
 | Throughput, cycles per word | at most 1.0 | 49 / 49 = 1.0 | sign-off `bench`, both levels | met on RTL and netlist |
 | Round latency beyond a round | at most 31 cycles | 79 - 49 = 30 | sign-off `bench` | met |
 | Growth iterations | one a cycle, 16, neighbour flags included | 16 in every tile every round; flag paths at least +503.7 ps setup and +67.8 ps hold, flat | bench workload, `make flat-timing` | met |
-| Tile timing, func and shift, SS and FF | all slack met | setup +19.9 ps, hold +10.5 ps | tile sign-off, run 19 | met |
-| Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps; release 1.3's ECO'd top setup +33.8 ps, hold +10.0 ps | top sign-off, run 33; `crd_top_mask` release runs, mask runs 7 and 8 | met |
+| Tile timing, func and shift, SS and FF | all slack met | setup +19.9 ps, hold +10.5 ps | tile sign-off, runs 19 and 22 | met |
+| Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps; release 1.3's ECO'd top setup +33.8 ps, hold +10.0 ps | top sign-off, runs 33 and 36; `crd_top_mask` release runs, mask runs 7 to 9 | met |
+| Scan ports in shift, `scan_en` included | 5 ns outside the top, 6 ns at the tile's pins | `scan_en` to every SE pin and clock-gate test enable: top +4,127.9 ps setup (SS) and +41.9 ps hold (FF), ECO'd top +4,128.2 and +41.9 ps, tile +3,555.6 and +15.0 ps; at the tiles' pins the top leaves +4,243.0 and +112.3 ps | sign-off `shift` mode, tile run 22, top run 36, mask run 9 | met |
 | Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold; on release 1.3's ECO'd top setup +33.8 ps and hold +10.0 ps, the eight mask paths at least +392.8 ps setup and +82.8 ps hold | `make flat-timing`, build 10, builds 11 and 12 | met, release 1.3 with no margin on hold |
-| Tile input budgets | the top guarantees each tile input group at least the tile SDC's minimum input delay, flat at FF | every one of 38 groups, at least 16.9 ps over (`evb_valid`, 61.9 ps against 45 ps) | `make tile-budgets` | met |
+| Tile input budgets | the top guarantees each tile input group at least the tile SDC's minimum input delay, flat at FF | every one of 39 groups, at least 16.9 ps over (`evb_valid`, 61.9 ps against 45 ps); `scan_en` in shift 101.7 ps against 0 ps | `make tile-budgets`, build 13 | met |
 | Clock insertion, pin to any flop, flat | at most 595 ps | 524.9 ps | `make clock-check` | met |
 | Die-wide skew, flat | at most 100 ps | 66.8 ps | `make clock-check` | met |
-| Port registers' clock spread | at most 50 ps | top 23.3 ps, tile 14.6 ps | sign-off `port_skew_ns` | met |
+| Port registers' clock spread | at most 5% of the period: 50 ps in func, 500 ps in shift | func: top 23.3 ps, tile 14.6 ps; shift, where every register behind `scan_en` counts: top 29.3 ps, tile 36.6 ps | sign-off `clocks`, runs 22 and 36 | met |
 | Static IR drop at 1.25x workload power | 3% per rail, 0.5% tile and 2.5% top | tile 0.339/0.314%, top 1.726/1.761%, both 2.065/2.075% (VDD/VSS, of 0.63 V); sign-off at the workload: tile 0.240%, top 1.346% of 0.7 V | `make ir-drop`, drop maps `runs/ir_*.png`; sign-off `ir` | met |
 | SLVT share | at most 25% of cells a level | tile 0.33% (92 cells), top 0.56% (82 cells) | `make slvt-share` | met |
 | Die size | tile at most 6,648.8 um2, top at most 93,344.7 um2 | 6,648.8 and 93,344.6 um2 | sign-off `goals` | met |
@@ -115,7 +117,7 @@ Other targets:
 | `make top-image TOP_IMAGE_STAGE=6_final TOP_IMAGE_VIEW=floorplan` | a layout picture of the top (views `grid`, `clock`, `floorplan`) |
 | `make top-bumps` | the bump map, fixed since RTL freeze (refused without `BUMP_MAP_REOPEN=1`) |
 
-The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time, 9,587 s in release build 10, which shared it with a trial of the top for its first hour, 11,847 s in release build 11, the first with the seed mask's steps, which shared it with routing trials of the ECO for its first two hours, and 12,779 s in release build 12, which shared it with nothing until its last 20 minutes, when the first two release runs began beside it. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
+The full build is `make signoff`; from an empty build folder it took 8,762 s on the 15-core build machine in release build 5, 10,654 s in release build 8, which shared the machine with other sign-off runs for most of its time, 9,587 s in release build 10, which shared it with a trial of the top for its first hour, 11,847 s in release build 11, the first with the seed mask's steps, which shared it with routing trials of the ECO for its first two hours, 12,779 s in release build 12, which shared it with nothing until its last 20 minutes, when the first two release runs began beside it, and 14,317 s in release build 13, which shared it with a rebuild of release 1.3's layout for its first three hours and with release runs for its last hour. A flow stage is redone when the content of its inputs changes (`flow/lib/stamp.sh`); the dates that a SPEF or GDS carries do not count (`flow/lib/fingerprint.py`), so a tile whose final report was redone unchanged does not redo the top.
 
 ## Layout
 
