@@ -101,8 +101,8 @@ At the tiles' pins the top gives at least +4,243.0 ps of setup at SS and +112.3 
    :header-rows: 1
 
    * - Figure (sign-off)
-     - Before (release build 12)
-     - After (release build 13)
+     - Before (tile run 23, top run 37, mask run 10)
+     - After (tile run 22, top run 36, mask run 9)
    * - Endpoints with a path from ``scan_en``, tile, top, ECO'd top
      - 0, 0, 0
      - 5,053, 2,954, 2,954
@@ -130,7 +130,29 @@ Release runs
 
 .. code-block:: text
 
-TBD
+    crd_tile
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        30 of 30 items passed, 945 s
+    PASS  drc          3 of 3 items passed, 1764 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS crd_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    crd_top
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 260 s
+    PASS  drc          3 of 3 items passed, 3292 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS crd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    crd_top_mask
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       13 of 13 items passed, 76 s
+    PASS  routing      6 of 6 items passed, 671 s
+    PASS  drc          3 of 3 items passed, 3156 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... setup_slack_ns=0.033769 hold_slack_ns=0.01 timed_endpoints=18500 exceptions=7 ... rerouted_nets=108
+    SIGNOFF PASS crd_top_mask: 31 passed; not applicable: antenna, rebuilt, faults
 
 Not checked
 -----------

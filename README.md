@@ -6,7 +6,7 @@ Yerington-CRD is the cosmic-ray burst detector of a surface-code decoder's front
 
 This is release 1.3, at commit 6463676 (release build 13, `runs/release-06.rst`). Its layout is that of commit bf63ad1 (release build 12) byte for byte, and its SDCs time `scan_en` in scan shift against the 5 ns budget of the scan ports. Release 1.2 stays at commit e2007b6 (release build 10, `runs/release-04.rst`), release 1.1 at commit 30cca43 (release build 8, `runs/release-03.rst`) and release 1.0 at commit b2be94c (release build 5, `runs/release-01.rst`); `git checkout e2007b6 && make signoff`, and the same with the other two commits, rebuild them. The RTL and the bump map are frozen and the same in all four releases, and so are the outlines of both levels.
 
-Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 13, one `make signoff` in a clean clone of commit 134ff3e (6463676 adds documents and the figures that the build recorded) with an empty build folder, the locked limits beside it and `signoff/pending` empty (tile run 22, top run 36, mask run 9), built both levels, gave SIGNOFF PASS at `crd_tile`, `crd_top` and, after the ECO, `crd_top_mask`, and passed every own check on both levels of release 1.2 and on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: `make signoff: 33 steps, 0 failed`, in 14,317 s. Its GDS, DEF, ODB, netlists, SPEF and the tile's views equal those that a clean clone of release build 12's files built on the same machine. From a clone of 6463676 (for `crd_tile` and `crd_top`, of ed548f9, which lacks only the ECO'd top's recorded figures), `signoff run --release` on build 13's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (TBD passed), `crd_top` (TBD passed) and `crd_top_mask` (TBD passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. Every sign-off figure of release build 12 stands, and sign-off's `shift` mode now also times `scan_en` to every SE pin and clock-gate test enable: at least +4,127.9 ps of setup at SS and +41.9 ps of hold at FF at the top, and +3,555.6 and +15.0 ps in the tile. Against release 1.2, from sign-off and the own checks:
+Release 1.3 adds a per-tile seed mask to the top as a change in metal alone on release 1.2's spare cells, under release 1.2's tiles: a mask packet, a configuration header with bit 25 set, loads the mask from its payload bits 7:0, and a tile whose bit is 0 seeds no burst of its own while growth still crosses into it (`doc/interface.rst`, Seed mask). The change is kept as patches in `eco/mask` that make applies to a copy of the sources, an ECO stage on release 1.2's routed top (`make eco-mask`), which rewires 55 spare cells and routes the changed nets with every other wire held, and a sign-off configuration of its own, `signoff/crd_top_mask.toml`, with a `[frozen]` table on release 1.2's top (`runs/release-05.rst`, and the trials in `runs/mask-01-eco.rst`). Release build 13, one `make signoff` in a clean clone of commit 134ff3e (6463676 adds documents and the figures that the build recorded) with an empty build folder, the locked limits beside it and `signoff/pending` empty (tile run 22, top run 36, mask run 9), built both levels, gave SIGNOFF PASS at `crd_tile`, `crd_top` and, after the ECO, `crd_top_mask`, and passed every own check on both levels of release 1.2 and on the ECO'd top, among them flat timing with the eight mask paths, the netlist simulation of the ECO'd netlist and the floorplan check's ECO mode: `make signoff: 33 steps, 0 failed`, in 14,317 s. Its GDS, DEF, ODB, netlists, SPEF and the tile's views equal those that a clean clone of release build 12's files built on the same machine. From a clone of 6463676 (for `crd_tile` and `crd_top`, of ed548f9, which lacks only the ECO'd top's recorded figures), `signoff run --release` on build 13's databases, each configuration with its own `--out`, gave SIGNOFF PASS at `crd_tile` (28 passed), `crd_top` (30 passed) and `crd_top_mask` (31 passed), `lock`, `frozen`, `routing`, `drc` and `record` among them. Every sign-off figure of release build 12 stands, and sign-off's `shift` mode now also times `scan_en` to every SE pin and clock-gate test enable: at least +4,127.9 ps of setup at SS and +41.9 ps of hold at FF at the top, and +3,555.6 and +15.0 ps in the tile. Against release 1.2, from sign-off and the own checks:
 
 | Figure | Release 1.2 (build 10, e2007b6) | Release 1.3 (builds 11 to 13, mask runs 7 to 9) |
 |---|---|---|
@@ -67,7 +67,7 @@ Figures are from release build 10 (commit e2007b6, tile run 19 and top run 33), 
 | Tile timing, func and shift, SS and FF | all slack met | setup +19.9 ps, hold +10.5 ps | tile sign-off, runs 19 and 22 | met |
 | Top timing, func and shift, SS and FF | all slack met | setup +33.7 ps, hold +11.7 ps; release 1.3's ECO'd top setup +33.8 ps, hold +10.0 ps | top sign-off, runs 33 and 36; `crd_top_mask` release runs, mask runs 7 to 9 | met |
 | Scan ports in shift, `scan_en` included | 5 ns outside the top, 6 ns at the tile's pins | `scan_en` to every SE pin and clock-gate test enable: top +4,127.9 ps setup (SS) and +41.9 ps hold (FF), ECO'd top +4,128.2 and +41.9 ps, tile +3,555.6 and +15.0 ps; at the tiles' pins the top leaves +4,243.0 and +112.3 ps | sign-off `shift` mode, tile run 22, top run 36, mask run 9 | met |
-| Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold; on release 1.3's ECO'd top setup +33.8 ps and hold +10.0 ps, the eight mask paths at least +392.8 ps setup and +82.8 ps hold | `make flat-timing`, build 10, builds 11 and 12 | met, release 1.3 with no margin on hold |
+| Flat timing across both levels | setup and hold at least 10 ps | setup +33.7 ps, hold +11.4 ps; every bus between the levels at least +207.7 ps setup and +19.6 ps hold; on release 1.3's ECO'd top setup +33.8 ps and hold +10.0 ps, the eight mask paths at least +392.8 ps setup and +82.8 ps hold | `make flat-timing`, build 10, builds 11 to 13 | met, release 1.3 with no margin on hold |
 | Tile input budgets | the top guarantees each tile input group at least the tile SDC's minimum input delay, flat at FF | every one of 39 groups, at least 16.9 ps over (`evb_valid`, 61.9 ps against 45 ps); `scan_en` in shift 101.7 ps against 0 ps | `make tile-budgets`, build 13 | met |
 | Clock insertion, pin to any flop, flat | at most 595 ps | 524.9 ps | `make clock-check` | met |
 | Die-wide skew, flat | at most 100 ps | 66.8 ps | `make clock-check` | met |
