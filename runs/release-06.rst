@@ -67,7 +67,7 @@ The own checks repeat release build 12's result lines, among them:
     PASS slvt-share: tile 0.33% (92 of 27930), top 0.56% (82 of 14655) (limit 25.0%)
     PASS scan: 34 chains, longest 1469 flops, 1725 shifts at 10.0 ns, none without SCAN_MODE (8 s)   (ECO'd netlist)
 
-Flat timing now times ``scan_en`` in its ``shift`` sessions too, and its worst paths there are not ``scan_en``'s. ``make tile-budgets`` gained a group, below.
+Flat timing now times ``scan_en`` in its ``shift`` sessions too. Its worst ``shift`` paths there start at ``u_tap.test_mode`` (setup, as before) and inside the tiles (hold), not at ``scan_en``. ``make tile-budgets`` gained a group, below.
 
 Sign-off now times ``scan_en`` to 5,053 endpoints in the tile (the SE pins of its scan flops, spare flops included, and of its 16 clock gates) and to 2,954 at the top (the top's scan flops and 9 clock gates, and the eight tiles' ``scan_en`` pins against the tile's Liberty). Figures from each run's ``timing/shift/CORNER/sta.tsv``, the worst endpoint of all whose path starts at ``scan_en``:
 
@@ -95,7 +95,7 @@ Sign-off now times ``scan_en`` to 5,053 endpoints in the tile (the SE pins of it
      - ``u_output.g_entry[4].u_gate.u_icg`` SE
      - ``u_mbist.fail[5]`` SE
 
-At the tiles' pins the top gives at least +4,243.0 ps of setup at SS and +112.3 ps of hold at FF. Setup is also met at FF (+3,669.1 ps in the tile, +4,477.0 ps at the top) and hold at SS (+17.2 and +87.6 ps). Sign-off's worst ``shift`` setup is now a ``scan_en`` path at every corner of all three configurations; its worst hold and every ``func`` figure are those of release build 12, and so are each level's worst setup (+19.9, +33.7 and +33.8 ps) and hold (+10.5, +11.7 and +10.0 ps). ``make tile-budgets`` now times ``scan_en`` in ``shift`` as a 39th input group: the top guarantees it 101.7 ps against the tile SDC's 0 ps.
+At the tiles' pins the top gives at least +4,243.0 ps of setup at SS and +112.3 ps of hold at FF. Setup is also met at FF (+3,669.1 ps in the tile, +4,477.0 ps at the top) and hold at SS (+17.2 and +87.6 ps). Sign-off's worst ``shift`` setup is now a ``scan_en`` path at every corner of all three configurations, and in the tile so is the worst ``shift`` hold at SS and TT (+17.2 ps at SS, against +19.5 ps before). The worst ``shift`` hold at FF and every ``func`` figure are those of release build 12, and so are each level's worst setup (+19.9, +33.7 and +33.8 ps) and hold (+10.5, +11.7 and +10.0 ps). ``make tile-budgets`` now times ``scan_en`` in ``shift`` as a 39th input group: the top guarantees it 101.7 ps against the tile SDC's 0 ps.
 
 .. list-table::
    :header-rows: 1
