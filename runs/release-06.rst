@@ -67,7 +67,7 @@ The own checks repeat release build 12's result lines, among them:
     PASS slvt-share: tile 0.33% (92 of 27930), top 0.56% (82 of 14655) (limit 25.0%)
     PASS scan: 34 chains, longest 1469 flops, 1725 shifts at 10.0 ns, none without SCAN_MODE (8 s)   (ECO'd netlist)
 
-Flat timing now times ``scan_en`` in its ``shift`` sessions too. Its worst ``shift`` paths there start at ``u_tap.test_mode`` (setup, as before) and inside the tiles (hold), not at ``scan_en``. ``make tile-budgets`` gained a group, below.
+Flat timing now times ``scan_en`` in its ``shift`` sessions too. Its worst ``shift`` paths there start at ``u_tap.test_mode`` (setup) and inside the tiles (hold), not at ``scan_en``. ``make tile-budgets`` gained a group, below.
 
 Sign-off now times ``scan_en`` to 5,053 endpoints in the tile (the SE pins of its scan flops, spare flops included, and of its 16 clock gates) and to 2,954 at the top (the top's scan flops and 9 clock gates, and the eight tiles' ``scan_en`` pins against the tile's Liberty). Figures from each run's ``timing/shift/CORNER/sta.tsv``, the worst endpoint of all whose path starts at ``scan_en``:
 
