@@ -147,7 +147,7 @@ The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register 
 Memory BIST tests all eight SRAMs in parallel with March C-:
 
 1. Load MBIST_CTRL and write the start bit 0, then 1.
-2. Load MBIST_STATUS and capture ``{fail[7:0], done}`` until ``done`` reads 1. The test takes 2,560 ``clk`` cycles after the rounds already taken have left, and ``ev_ready`` is low for 2,569 cycles after their last output word (the interface chapter's Memory BIST section). The ``clk`` function is held in reset meanwhile.
+2. Load MBIST_STATUS and capture ``{fail[7:0], done}`` until ``done`` reads 1. The test runs once the rounds already taken have left, and the interface chapter's Memory BIST section gives its length and the edge at which ``ev_ready`` is 1 again. The ``clk`` function is held in reset meanwhile.
 3. A pass reads every fail bit 0. Tile t's SRAM is fail bit t.
 
 On release build 10's final netlists (``make netlist-sim``, zero-delay, SRAMs from the project's behavioural model), a run read ``done`` after 5 polls, held ``ev_ready`` low for 2,569 ``clk`` cycles and ended 3,440 cycles after the start write, with every fail bit 0; with one stuck-at-0 cell put into tile 5's SRAM model, it read fail bit 5 alone.

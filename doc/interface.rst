@@ -215,7 +215,7 @@ Status word
      - rounds
      - Round headers taken since reset, modulo 65,536.
 
-The status word is a snapshot taken when its request is taken, so it counts every packet ahead of the request and none after it. It leaves after the output of every round taken ahead of the request and before the output of any round taken after it. With ``out_ready`` held at 1 it leaves 8 cycles after its request is taken, or in the cycle after the last word of the rounds ahead of it, whichever is later.
+The status word is a snapshot taken when its request is taken, so it counts every packet ahead of the request and none after it. It leaves after the output of every round taken ahead of the request and before the output of any round taken after it. With ``out_ready`` held at 1 it leaves 8 cycles after its request is taken, or in the cycle after the output word ahead of it leaves, whichever is later.
 
 Detection
 ---------
@@ -317,7 +317,7 @@ A run goes through these steps:
 
 ``done`` reads 1 once a run has ended, and ``fail[t]`` reads 1 when the SRAM of tile t gave a wrong word. Tile numbering is given in the specification's floorplan section (north tiles 0 to 3 from west to east, south tiles 4 to 7). ``done`` and the fail bits cross into the ``tck`` domain through a synchronizer on ``done``, and the fail bits are captured only when the synchronized ``done`` is 1, otherwise as 0. Starting a run clears ``done`` and the fail bits. A start while a run is draining or testing is ignored. A run cut short by ``rst_n`` reads ``done`` = 0 until another run ends. Because ``done`` crosses through two ``tck`` flops, a capture within two ``tck`` cycles after ``rst_n`` falls can still read the old ``done`` with the fail bits already cleared, so status is read at least two ``tck`` cycles after a reset.
 
-The test itself takes 2,560 cycles, one March operation a cycle. ``ev_ready`` stays 0 for 2,569 cycles after the drain's last output word leaves, or for 2,573 cycles after Update-DR when nothing drains. ``done`` rises in the cycle in which the function is released.
+The test itself takes 2,560 cycles, one March operation a cycle. ``ev_ready`` is 1 again at the 2,570th to 2,575th rising ``clk`` edge after Update-DR or after the edge at which the drain's last output word leaves, whichever is later. ``done`` rises in the cycle in which the function is released.
 
 A start bit written while ``rst_n`` is low, or within 2 ``clk`` cycles after it rises, may start no run. A start bit cleared by ``trst_n`` within 3 ``clk`` cycles of its Update-DR may start no run.
 
